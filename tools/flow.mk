@@ -70,9 +70,17 @@ flow-band-abstract: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_ban
 	$(call band_view,4_cts,$(BAND_EARLY),FF,BC)
 	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(BAND_EARLY)/scrx_band_shapes.lef $(BAND_EARLY)/scrx_band.lef
 
+# The flow writes the date into each GDS. Clearing it makes a layout streamed
+# again from the same database the same file, whose digest sign-off matches
+# between the levels; a view is copied only when it changed, so that the top's
+# merge is not redone for a new file time alone.
+GDS_STAMP = python3 $(FLOW_ROOT)/scripts/gds_stamp.py
+copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # Band through detailed routing, fill and GDS, under the names that sign-off reads
 flow-band-final: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_band/floorplan.mk $(BAND_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DESIGN_CONFIG=$(BAND_CONFIG) $(call FLOW_KEEP,$(BAND_RESULTS)) finish
+	$(GDS_STAMP) $(BAND_RESULTS)/6_final.gds
 	ln -sf $(BAND_RESULTS)/6_final.def $(FLOW_BUILD)/scrx_band/final.def
 	ln -sf $(BAND_RESULTS)/6_final.gds $(FLOW_BUILD)/scrx_band/final.gds
 
@@ -84,10 +92,10 @@ flow-band-views: flow-band-final
 	$(call band_view,6_final,$(VIEWS),TT,TC)
 	$(call band_view,6_final,$(VIEWS),FF,BC)
 	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef
-	cp $(BAND_RESULTS)/6_final.gds $(VIEWS)/scrx_band.gds
-	cp $(BAND_RESULTS)/6_final.v $(VIEWS)/scrx_band.v
-	cp $(BAND_RESULTS)/6_final.spef $(VIEWS)/scrx_band.spef
-	cp $(BAND_SDC) $(VIEWS)/scrx_band.sdc
+	$(call copy_changed,$(BAND_RESULTS)/6_final.gds,$(VIEWS)/scrx_band.gds)
+	$(call copy_changed,$(BAND_RESULTS)/6_final.v,$(VIEWS)/scrx_band.v)
+	$(call copy_changed,$(BAND_RESULTS)/6_final.spef,$(VIEWS)/scrx_band.spef)
+	$(call copy_changed,$(BAND_SDC),$(VIEWS)/scrx_band.sdc)
 
 $(FLOW_BUILD)/scrx_top/floorplan.mk: $(FLOW_ROOT)/flow/floorplan.py $(FLOW_BUILD)/scrx_band/floorplan.mk
 	python3 $< top --band $(FLOW_BUILD)/scrx_band/floorplan.json --out $(dir $@)
@@ -108,6 +116,7 @@ flow-top: flow-band-abstract $(FLOW_BUILD)/scrx_top/floorplan.mk $(TOP_RESULTS)/
 # Top from the band's views through detailed routing, with the bands merged into its GDS
 flow-top-final: flow-band-views $(FLOW_BUILD)/scrx_top/floorplan.mk $(TOP_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(call FLOW_KEEP,$(TOP_RESULTS)) BAND_ABSTRACT=$(VIEWS) finish
+	$(GDS_STAMP) $(TOP_RESULTS)/6_final.gds
 	ln -sf $(TOP_RESULTS)/6_final.def $(FLOW_BUILD)/scrx_top/final.def
 	ln -sf $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/scrx_top/final.gds
 
