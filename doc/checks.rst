@@ -334,7 +334,7 @@ Each check was seen to fail on an input that breaks it. The inputs are kept in `
    * - ``bump_sources.py``
      - ``tests/checks/sparse_mesh_top.def``, the top's die with the first routed mesh of M9 straps at a 43.2 um
        pitch
-     - the VDD bump at (24.19, 15.12) covers no VDD strap, exit 1
+     - the VSS bump at (34.99, 15.12) covers no VSS strap, exit 1
    * - ``flat_timing.py``
      - ``tests/checks/flat_timing_bad.sdc``, the top's constraints with 300 ps of setup uncertainty on ``clk``
      - func at SS: setup WNS -263.1 ps on 60,567 endpoints, exit 1

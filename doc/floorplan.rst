@@ -292,12 +292,37 @@ so ``flow/final_rc.tcl`` sets the extraction rules' values (8.4e-3 and 8.9e-3 oh
 Supply bumps
 ~~~~~~~~~~~~
 
-The package feeds the die through an area array of bumps with 16 um pads at a 43.2 um pitch in both directions,
-centred on the die: 12 columns and 8 rows, with VDD and VSS alternating like a chessboard (48 of each). The first
-VDD bump stands at (24.19, 15.12) um. Each bump joins the M9 straps of its own net under its pad, and the M9 pitch
-of 7.2 um puts two or three of them under every pad. The bump pitch is six mesh pitches, so every bump sees the
-same straps. The top's sign-off configuration lists the bumps as feed points, every 2 um along each of those
-straps, written from the routed top by ``scripts/bump_sources.py`` (Layout, scan and reset checks, supply bumps).
+The package feeds the die through a fine-pitch area array of bumps with 16 um pads at a 21.6 um pitch in both
+directions, centred on the die: 24 columns and 15 rows, with VDD and VSS alternating like a chessboard (180 of
+each), so that each supply has a bump within 21.6 um of every point of the core. The first VDD bump stands at
+(13.39, 15.12) um. Each bump joins the M9 straps of its own net under its pad: the M9 pitch of 7.2 um puts two
+VDD straps or three VSS straps under every pad, and the bump pitch of three mesh pitches gives every bump of a
+net the same straps. The top's sign-off configuration lists the bumps as feed points, every 2 um along each of
+those straps, written from the routed top by ``scripts/bump_sources.py`` (Layout, scan and reset checks, supply
+bumps).
+
+The first array had 16 um pads at 43.2 um (96 bumps). Its nearest VSS bump stood 40 um from the top's SRAMs at
+the west end of the strip, and the top's own load dropped 3.84% there on VSS. Sign-off's ir check alone, with the
+top's own load on the same routed top, gave for each array (run r3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - VDD drop
+     - VSS drop
+   * - 16 um pads at 43.2 um
+     - 1.65%
+     - 3.84%
+   * - 16 um pads at 28.8 um
+     - 1.23%
+     - 2.94%
+   * - 12 um pads at 21.6 um
+     - 1.39%
+     - 1.99%
+   * - 16 um pads at 21.6 um
+     - 1.27%
+     - 1.60%
 
 Sign-off draws each band's current at its M6 supply pins, at the power of the band's own sign-off run, and each
 SRAM's 2 mW at the centre of the macro on a single M4 stripe. That point load set the grid over the top's SRAMs.

@@ -206,7 +206,7 @@ Targets
      - M1 to M5 in a band, up to M7 in the top; M8 and M9 carry power only
    * - static IR drop
      - 3% per rail, 1.0% in a band and 2.0% in the top, with 2 mW for each SRAM and each band at its own
-       sign-off power; the top is fed at 96 bumps (16 um pads, 43.2 um pitch, VDD and VSS alternating) on M9
+       sign-off power; the top is fed at 360 bumps (16 um pads, 21.6 um pitch, VDD and VSS alternating) on M9
    * - throughput
      - 16 symbols per 20 cycles per band
    * - test

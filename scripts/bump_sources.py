@@ -101,7 +101,7 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed top DEF")
     parser.add_argument("--config", type=Path, default=ROOT / "signoff" / "scrx_top.toml")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--pitch", type=float, default=43.2, help="bump pitch in um, both ways")
+    parser.add_argument("--pitch", type=float, default=21.6, help="bump pitch in um, both ways")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of feed points along a strap in um")
     parser.add_argument("--write", action="store_true", help="rewrite the block in the configuration")
