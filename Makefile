@@ -13,7 +13,7 @@ include tools/flow.mk
 
 .PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-placed \
         check-withdrawn check-withdrawn-layout check-floorplan signoff-layout check-targets check-reset \
-        check-scan check-scan-top check-bumps check-flat-timing flow pictures signoff clean
+        check-scan check-scan-top check-bumps check-ir-spread check-flat-timing flow pictures signoff clean
 
 all: flow
 
@@ -92,6 +92,16 @@ check-bumps:
 	@echo "check-bumps: the check must fail on a mesh that misses the bumps"
 	$(PYTHON) scripts/bump_sources.py --def tests/checks/sparse_mesh_top.def; test $$? -eq 1
 
+# The top's drop with the bands' load spread over their pins, which sign-off's drop
+# check draws at one node of each band (signoff/pending), from the band's whole run.
+# The own-load drops are sign-off's, with the top's own load alone (run r3).
+IR_SPREAD = $(PYTHON) scripts/ir_spread.py --def $(TOP_RESULTS)/6_final.def --band-lef build/views/scrx_band/scrx_band.lef \
+  --band-report build/signoff/scrx_band/report.json --own VDD=1.27 --own VSS=1.60
+check-ir-spread:
+	$(IR_SPREAD) --config signoff/scrx_top.toml
+	@echo "check-ir-spread: the check must fail when one bump feeds each supply"
+	$(IR_SPREAD) --config tests/checks/corner_bumps_top.toml; test $$? -eq 1
+
 # Flat timing of the die from both levels' whole sign-off runs
 check-flat-timing:
 	$(MAKE) --no-print-directory flat-timing
@@ -131,7 +141,7 @@ signoff: release vectors flow
 	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) || status=1; \
 	$(SIGNOFF) run signoff/scrx_top.toml -j $(WHOLE_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-withdrawn check-withdrawn-layout check-targets check-bumps check-reset check-scan \
-	  check-flat-timing || status=1; \
+	  check-ir-spread check-flat-timing || status=1; \
 	exit $$status
 
 clean:

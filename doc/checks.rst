@@ -2,8 +2,8 @@ Layout, scan and reset checks
 =============================
 
 The sign-off command does not trace scan chains, does not simulate the design from an unknown state, and does not
-measure the chip-level floorplan targets or place the supply bumps, and it times each level
-alone. Five scripts cover these. Each prints one line per check as it runs,
+measure the chip-level floorplan targets or place the supply bumps, it times each level
+alone, and it draws a hardened band's whole current at one node of the top's grid. Six scripts cover these. Each prints one line per check as it runs,
 ends with a line such as ``19 passed, 0 failed``, and exits with 1 on any failure. A missing input, database or tool
 is a failure too, never a pass. Their outputs go to ``build/checks/``.
 
@@ -25,6 +25,9 @@ is a failure too, never a pass. Their outputs go to ``build/checks/``.
    * - ``scripts/flat_timing.py``
      - The whole die, timed flat across the hierarchy in both modes at SS and FF, has no negative slack, and the
        top's port registers sit within the skew rule of their mean clock arrival.
+   * - ``scripts/ir_spread.py``
+     - The top's static drop with each band's current spread over the band's M6 supply pins, added to the drop of
+       the top's own load, stays within the top's 2.0% budget.
 
 Scan shift simulation
 ---------------------
@@ -241,6 +244,71 @@ script fails when the block differs from what the routed top gives::
 
 ``make check-bumps`` runs the first line in CI.
 
+Drop under the bands' load
+--------------------------
+
+Sign-off's drop check draws each band's whole current, 226.7 mA at the 158.7 mW of its own whole run, at one node:
+the point of the M6 supply pin nearest the band's centre. The band draws that current through all of its M6 pin
+straps (26 of each supply, across the band at a 5.4 um pitch), which the top joins from its M7 straps at every
+crossing, 575 via arrays for each band and supply. The check's figure at the top therefore measures how one
+via stack carries a whole band, not the grid, and no grid that the band's pins can reach meets 2.0% under it. The
+miss stands in ``signoff/pending`` as a tool item, and ``scripts/ir_spread.py`` stands in for that part of the check.
+
+The script reads the routed top's DEF (its VDD and VSS wires and vias on M6 to M9), the band's abstract (its M6 pin
+straps, placed at each band's origin), the band's whole sign-off report (its verdict must be PASS, and its power
+gives the current) and the feed points of the top's sign-off configuration (the bumps). It builds a resistor
+network: every strap is split at the vias that touch it, each piece weighs the sheet resistance of its layer times
+its length over its width, and each via array weighs one cut's resistance over its number of cuts. The sheet and
+cut resistances are those that sign-off's drop check gives the kit's layers (0.38 ohm a square on M6 and 0.401 on
+M7 to M9; 8.2 ohm a cut on V6 and V7 and 6.3 on V8). The bands' pin straps keep their metal's resistance, so the
+drop along them between the top's vias counts too; the band's own check feeds the band at those pins and leaves that
+out. Each band's current is drawn along its pin straps of the supply, in proportion to their length, and each feed
+point is an ideal supply. A conjugate-gradient solve with a diagonal preconditioner gives every node's drop.
+
+The top's M5 straps and its cells are not in the network. Sign-off measured the drop of the top's own load alone (its
+cells and SRAMs, with no band load) on the same routed top and bumps, 1.27% on VDD and 1.60% on VSS (run r3), and
+the Makefile passes those figures. The network is linear, so the two loads' drops add node by node, and the sum of
+the two worst drops bounds the drop under both. The script fails when that sum exceeds 2.0%, and on a missing or
+unread input, a band report that is not PASS, a via or feed point that lands on no strap of its net, a loaded strap
+that no via joins, loaded nodes that reach no feed point, a solve that does not converge in 50,000 iterations, or a
+drawn current that differs from the bands' total::
+
+    make check-ir-spread
+
+It runs after ``make signoff``, since it needs the band's whole run, and not in CI. ``--point`` draws each band's
+current at the one node nearest its centre, as sign-off does, and ``--ideal-pins`` makes the bands' pin straps
+lossless. With both, the network gives 29.4 mV on VDD and 29.0 mV on VSS at the bands' centres, where sign-off
+reported 40.1 mV and 33.0 mV with the top's own load added (run r3): sign-off's figures fit a pin strap that carries
+the current without loss to the top's vias, and the network is within about a quarter of them. With resistive pin
+straps, the same point load would drop 959 mV in the network.
+
+Results
+~~~~~~~
+
+On the r3 build, with the 21.6 um bump array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Bands' load, spread
+     - Own load (sign-off)
+     - Sum
+     - Budget
+   * - VDD
+     - 2.27 mV, 0.32%
+     - 1.27%
+     - 1.59%
+     - 2.0%
+   * - VSS
+     - 2.04 mV, 0.29%
+     - 1.60%
+     - 1.89%
+     - 2.0%
+
+On ``tests/checks/corner_bumps_top.toml``, which feeds each supply at one point in the die's south-west corner, the
+bands' load drops 3,205 mV on VDD and 2,851 mV on VSS, and the script exits with 1.
+
 Flat timing
 -----------
 
@@ -343,6 +411,9 @@ Each check was seen to fail on an input that breaks it. The inputs are kept in `
        sample register
      - func at SS: the port registers lie up to 61.2 ps from their mean arrival of 509.7 ps (limit 37.0 ps), and
        one hold miss of -8.0 ps, exit 1
+   * - ``ir_spread.py``
+     - ``tests/checks/corner_bumps_top.toml``, one feed point of each supply in the die's south-west corner
+     - the bands' load drops 3,205 mV on VDD and 2,851 mV on VSS, against 2.0% with the own load, exit 1
 
 To repeat the first and the last::
 

@@ -324,8 +324,13 @@ top's own load on the same routed top, gave for each array (run r3):
      - 1.27%
      - 1.60%
 
-Sign-off draws each band's current at its M6 supply pins, at the power of the band's own sign-off run, and each
-SRAM's 2 mW at the centre of the macro on a single M4 stripe. That point load set the grid over the top's SRAMs.
+Sign-off draws each band's current, at the power of the band's own sign-off run, at one node of the band's M6
+supply pin nearest its centre, and each SRAM's 2 mW at the centre of the macro on a single M4 stripe. With the
+bands' load the top's check reads 5.73% on VDD and 4.72% on VSS at the bands' centres (run r3), nearly all of it in
+the few via stacks next to that node. The band draws its current over 26 pin straps of each supply and 575 via
+arrays, so the figure is a tool item in ``signoff/pending``, and the project's drop check with the bands' current
+spread over their pins stands in (Layout, scan and reset checks, drop under the bands' load): 1.59% on VDD and
+1.89% on VSS with the top's own load. The SRAMs' point load set the grid over the top's SRAMs.
 With one core strap at the macro's edge, the top's first routed grid dropped 57 mV (8.1%) there on VDD, nearly all
 of it along that stripe, so the SRAM grid now puts a VSS and VDD pair 0.096 um either side of the centre and eight
 more pairs across the macro. A band's SRAMs sit under its own 5.4 um straps, where the worst of them is 0.32 um
