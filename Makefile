@@ -4,8 +4,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 MUTANT_CORES ?= 8
-# A whole run of the band peaks near the machine's memory with more than three
+# A whole run of the band peaks near the machine's memory with more than three;
+# the top's ran on eight in run r3, most of it in DRC, whose windows run side by side
 WHOLE_CORES ?= 3
+TOP_WHOLE_CORES ?= 8
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include tools/tools.mk
@@ -139,7 +141,7 @@ pictures: flow-pictures
 signoff: release vectors flow
 	status=0; \
 	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) || status=1; \
-	$(SIGNOFF) run signoff/scrx_top.toml -j $(WHOLE_CORES) || status=1; \
+	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-withdrawn check-withdrawn-layout check-targets check-bumps check-reset check-scan \
 	  check-ir-spread check-flat-timing || status=1; \
 	exit $$status

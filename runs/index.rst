@@ -120,6 +120,26 @@ explains its cause and fix.
      - 0
      - 523.584 x 332.64 um die
      - :doc:`r2_first_signoff`
+   * - r3
+     - band
+     - whole sign-off, SIGNOFF PASS
+     - +15.1 sign-off
+     - 0
+     - +9.0 sign-off
+     - 15
+     - 0
+     - 250.992 x 137.16 um die, 61.3% routed
+     - :doc:`r3_whole_signoff`
+   * - r3
+     - top
+     - whole sign-off with DRC, SIGNOFF FAIL (DRC), drop open
+     - +28.0 sign-off
+     - 0
+     - +6.6 sign-off
+     - 0
+     - 0 router, 20 M4.S.2 in the bands
+     - 523.584 x 332.64 um die
+     - :doc:`r3_whole_signoff`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -130,3 +150,4 @@ its ``record`` check compares against.
    p1_first_placement
    r1_first_routing
    r2_first_signoff
+   r3_whole_signoff

@@ -23,7 +23,7 @@ scrx_top,exceptions,11
 scrx_top,hold_slack_ns,0.006566
 scrx_top,max_delays_ns,10.7407
 scrx_top,period_ns,0.7407
-scrx_top,power_mw,30.7966
+scrx_top,power_mw,665.417
 scrx_top,setup_slack_ns,0.02803
 scrx_top,synth_cells,11259
 scrx_top,timed_endpoints,14034
