@@ -130,6 +130,21 @@ three mirrored SRAMs, and a marker stands wherever a signal wire leaves the pin 
 has them. The band's own run drew 73 of its 364 windows and none of them
 covered that edge, so the band passed.
 
+A probe of the band's whole GDS, outside sign-off, looked for the same fault everywhere: KLayout's space check of
+40 nm on the band's merged M4, keeping the pairs of upright edges (spacing across x), found 27 places, all at x
+17.771 um, and none elsewhere in the band. It ran as::
+
+    $PYTHON_EXE - <<'EOF'
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read("build/flow/scrx_band/final.gds")
+    m4 = db.Region(layout.top_cell().begin_shapes_rec(layout.layer(40, 0)))
+    m4.merge()
+    pairs = m4.space_check(int(round(0.040 / layout.dbu)), False, db.Metrics.Projection)
+    across = [pair for pair in pairs.each() if pair.first.dx() == 0 and pair.second.dx() == 0]
+    print(len(across), sorted({min(pair.first.p1.x, pair.second.p1.x) * layout.dbu for pair in across}))
+    EOF
+
 The fix belongs to the band: keep the M5 straps' V4 vias at least a wire spacing from a macro's pin edge, by the
 straps' offset or the SRAMs' column, and then run both levels again. It is not made here, and the miss stands in
 ``signoff/pending`` with its figure.
