@@ -178,6 +178,33 @@ metal. The third is the band as it draws its current, and with the top's own-loa
 1.89% on VSS, within the 2.0% budget. The drop rows stay open in ``signoff/pending`` as tool items with both
 figures.
 
+Project's own checks
+--------------------
+
+Each ran on the r3 build after the whole runs, and each fails on its bad input as the project's checks list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - chip targets (``make check-targets``)
+     - 10 passed
+   * - supply bumps (``make check-bumps``)
+     - pass: 360 bumps, 2,880 VDD and 4,320 VSS feed points on their own straps
+   * - withdrawn shape, release, netlists and layouts
+     - none found
+   * - four-state reset (``make check-reset``)
+     - band 7 passed, top 14 passed
+   * - scan shift (``make check-scan``)
+     - band 19 passed (8 chains of 2,376 flops); top with its four bands 84 passed (chains of 1,022, 1,021,
+       1,022 and 84 flops of its own, and 32 of 2,376 through the bands)
+   * - drop under the bands' load (``make check-ir-spread``)
+     - pass: 1.59% on VDD and 1.89% on VSS
+   * - flat timing (``make check-flat-timing``)
+     - 68 passed: setup +14.9 ps (func, SS), hold +21.9 ps at SS and +6.5 ps at FF, port registers within 13.8 ps
+       (SS) and 10.6 ps (FF) of their mean arrival of 510.1 and 294.0 ps, against 37.0 ps
+
 Not checked
 -----------
 

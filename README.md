@@ -29,7 +29,7 @@ and 1.89% on VSS.
 | --- | --- | --- | --- |
 | clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | sign-off setup slack: band +15.1 ps, top +28.0 ps | r3 |
 | hold, every corner and mode | no negative slack | sign-off hold slack: band +9.0 ps, top +6.6 ps | r3 |
-| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +14.9 ps, hold +6.5 ps; port-register skew 13.8 ps at SS | r2, `make check-flat-timing` |
+| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +14.9 ps, hold +6.5 ps; port-register skew 13.8 ps at SS | r3, `make check-flat-timing` |
 | throughput per band | 16 symbols per 20 cycles | 16.00 at every band | bench `workload`, both levels |
 | context fetch | within 6 cycles | 4 cycles | assertion in `band_ctx`, every bench run |
 | error report to new increment | within 12 cycles | 9, or 12 with four bands at once | assertion in `scrx_top`, every bench run |
