@@ -543,9 +543,10 @@ band's views, so the figures are estimates until sign-off confirms them.
    * - worst hold slack, extracted, SS and FF
      - +9.6 ps
      - +7.5 ps
-   * - sign-off's static drop, VDD and VSS (run r2)
+   * - sign-off's static drop, VDD and VSS (run r3)
      - 0.98%, 0.89% (limit 1.0%)
-     - 7.84%, 7.72% with the bands' load (limit 2.0%)
+     - 5.73%, 4.72% with each band's load at one node; 1.59%, 1.89% by the project's check with it spread over
+       the bands' pins (limit 2.0%)
    * - run time, netlist to GDS, 8 threads
      - about 4 minutes
      - about 3 minutes
@@ -559,7 +560,8 @@ The band's worst paths after routing end in the lanes' filter products (``u_fir.
 rotation (``u_fft_x.u_rotation``). The top's worst paths end in the loop state of ``top_freq``
 (``stage6_state``). The flow's drop analysis feeds the grid from its own default points, not from the bumps, so
 its drop figures show only that the grid is connected; sign-off's ``ir`` check with the bumps is the measure. The
-figures above are from the r1 build, but for the drop, which run r2 measured on the grid of the supply bumps section.
+figures above are from the r1 build, but for the drop, which run r3 measured on the grid and bumps of the supply
+bumps section.
 
 Pictures of each level are drawn by ``scripts/picture.py`` into ``build/flow/pictures/`` (``make flow-pictures``),
 placed and routed. The top is drawn 2400 pixels wide, because cells under a pixel are left out.
