@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "bench_symbols_per_20_cycles"
 min = 16.0
+
+# outline at 62% utilization (cells, taps and macros over the core) of the frozen RTL's routed band
+[[goal]]
+figure = "die_area_um2"
+max = 34100

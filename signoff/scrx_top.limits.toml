@@ -53,3 +53,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_symbols_per_20_cycles"
 min = 16.0
+
+# outline of four bands at 62% utilization, channels of at most 12 um and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 173500
