@@ -63,3 +63,83 @@ proc place_at { inst x y orientation } {
   puts [format "  %-48s %-4s %8.3f %8.3f" [$inst getName] $orientation $x $y]
   return $y
 }
+
+# Signal pin boxes of a placed macro, in database units, as {xMin yMin xMax yMax}
+proc signal_pin_boxes { inst } {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The x span in um of the signal pin edge of a placed macro
+proc pin_edge_span { inst } {
+  set low {}
+  set high {}
+  foreach box [signal_pin_boxes $inst] {
+    lassign $box x_min y_min x_max y_max
+    if { $low eq "" || $x_min < $low } { set low $x_min }
+    if { $high eq "" || $x_max > $high } { set high $x_max }
+  }
+  if { $low eq "" } {
+    utl::error FLW 905 "[$inst getName] has no signal pins."
+  }
+  return [list [um $low] [um $high]]
+}
+
+# The x spans in um of the core's upright M5 straps of both supplies between
+# two x values: from the core's left edge at the offset, one pitch apart, the
+# VSS strap beside the VDD strap at the given spacing.
+proc m5_strap_spans { core_left offset pitch width spacing x_low x_high } {
+  set spans {}
+  set first [expr { int(floor(($x_low - $core_left - $offset) / $pitch)) - 1 }]
+  set last [expr { int(ceil(($x_high - $core_left - $offset) / $pitch)) + 1 }]
+  for {set k $first} {$k <= $last} {incr k} {
+    set vdd [expr { $core_left + $offset + $k * $pitch }]
+    set vss [expr { $vdd + $width + $spacing }]
+    lappend spans [list $vdd [expr { $vdd + $width }]] [list $vss [expr { $vss + $width }]]
+  }
+  return $spans
+}
+
+# Move a placed macro one M4 track at a time in the given direction (+1 east,
+# -1 west) until its signal pin edge lies at least the clearance from every
+# M5 strap of the core grid. A strap at the pin edge drops its vias onto the
+# macro's M4 supply stripes next to the router's wires at the pins.
+proc clear_pins_of_straps { inst direction core_left offset pitch width spacing clearance } {
+  set track 0.048
+  set moved 0
+  while { 1 } {
+    lassign [pin_edge_span $inst] low high
+    set near {}
+    foreach span [m5_strap_spans $core_left $offset $pitch $width $spacing \
+                    [expr { $low - $clearance - $pitch }] [expr { $high + $clearance + $pitch }]] {
+      lassign $span s_low s_high
+      if { $s_low < $high + $clearance - 1e-6 && $s_high > $low - $clearance + 1e-6 } {
+        set near $span
+      }
+    }
+    if { $near eq "" } {
+      break
+    }
+    if { [incr moved] > 40 } {
+      utl::error FLW 906 "[$inst getName]: no position clear of the M5 straps within 40 tracks."
+    }
+    set box [$inst getBBox]
+    set x [expr { [um [$box xMin]] + $direction * $track }]
+    set y [um [$box yMin]]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
+    $inst setPlacementStatus FIRM
+  }
+  if { $moved > 0 } {
+    lassign [pin_edge_span $inst] low high
+    puts [format "  %-48s moved %d tracks, pin edge %.3f to %.3f clear of the M5 straps" \
+      [$inst getName] [expr { $direction * $moved }] $low $high]
+  }
+  return $moved
+}

@@ -21,6 +21,13 @@ export BAND_SPINE_ORDER = $(PROJECT_DIR)/build/flow/pin_order/band_spine.txt
 # power grid
 export STRAP_PITCH = 5.4
 export STRAP_M5_OFFSET = 0.3
+export STRAP_M5_WIDTH = 0.12
+export STRAP_M5_SPACING = 0.072
+# Macros stand with their signal pin edge this far from any M5 strap, and no
+# supply via lands nearer a macro's signal pin: a V4 via 37 nm from the
+# router's M4 wire at a pin broke M4.S.2 (run r3).
+export STRAP_PIN_CLEARANCE = 0.3
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/strap_check.tcl
 
 # signals on M2 to M5, clock on M4 and M5
 export MIN_ROUTING_LAYER = M2

@@ -16,6 +16,13 @@ if { [llength $turn_banks] != 4 || [llength $context_banks] != 6 } {
   utl::error FLW 902 "Expected 4 corner-turn and 6 context banks, found [llength $turn_banks] and [llength $context_banks]."
 }
 
+# Keep each macro's signal pin edge clear of the core's M5 straps (pdn.tcl)
+proc clear_of_straps { inst direction } {
+  global core_left
+  clear_pins_of_straps $inst $direction $core_left $::env(STRAP_M5_OFFSET) $::env(STRAP_PITCH) \
+    $::env(STRAP_M5_WIDTH) $::env(STRAP_M5_SPACING) $::env(STRAP_PIN_CLEARANCE)
+}
+
 # corner turn above the filter bank, pins facing the central channel
 puts "Corner-turn banks"
 set channel $::env(TURN_CHANNEL_WIDTH)
@@ -27,8 +34,10 @@ foreach inst $turn_banks index {0 1 2 3} {
   set y [expr { [lindex $ceiling $side] - $turn_height }]
   if { $side == 0 } {
     set y [place_at $inst [expr { $centre - $channel / 2 - $turn_width }] $y MY]
+    clear_of_straps $inst -1
   } else {
     set y [place_at $inst [expr { $centre + $channel / 2 }] $y R0]
+    clear_of_straps $inst 1
   }
   lset ceiling $side [expr { $y - $gap }]
 }
@@ -67,8 +76,10 @@ foreach inst $context_banks lane $lanes {
   set y [expr { [lindex $ceiling $side] - $context_height }]
   if { $side == 0 } {
     set y [place_at $inst $core_left $y MY]
+    clear_of_straps $inst 1
   } else {
     set y [place_at $inst [expr { $core_right - $context_width }] $y R0]
+    clear_of_straps $inst -1
   }
   lset ceiling $side [expr { $y - $::env(CONTEXT_STACK_GAP) }]
 }

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name band -voltage_domains CORE -pins M6
 add_pdn_stripe -grid band -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid band -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_M5_OFFSET)
+add_pdn_stripe -grid band -layer M5 -width $::env(STRAP_M5_WIDTH) -spacing $::env(STRAP_M5_SPACING) -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_M5_OFFSET)
 add_pdn_stripe -grid band -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset 0.513
 add_pdn_connect -grid band -layers {M1 M2}
 add_pdn_connect -grid band -layers {M2 M5}

@@ -30,6 +30,8 @@ export STRAP_M7_PITCH = 10.8
 export STRAP_M7_OFFSET = 2.0
 export STRAP_MESH_PITCH = 7.2
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scrx_top/pdn_end.tcl
+# no supply via nearer a macro's signal pin than this (flow/strap_check.tcl)
+export STRAP_PIN_CLEARANCE = 0.3
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
 
 # signals on M2 to M7, clock on M4 to M7

@@ -9,3 +9,6 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 puts "Top grid: $removed band obstructions removed"
+
+# no supply via near a signal pin of an SRAM or a band
+source $::env(PROJECT_DIR)/flow/strap_check.tcl
