@@ -9,8 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-# Routed cell area over synthesized cell area: scan, the clock tree and repair
-ROUTED_GROWTH = 1.13
+# Routed cell area over synthesized cell area: scan, the clock tree, repair and
+# taps. The routed band of run r3 held 17,128 um2 of cells and taps (61.27% of
+# its 33,323.6 um2 core with 3,290.5 um2 of SRAMs) from 15,087.8 um2 synthesized.
+ROUTED_GROWTH = 1.1352
 TARGET_UTILIZATION = 0.62
 
 # Grids in um: rows, sites, and the 2.16 um step that holds rows and M4 tracks
@@ -83,8 +85,11 @@ def band_outline(cell_area, macro_area):
     b = fixed_x - TOP_RATIO * fixed_y
     c = -2.0 * TOP_RATIO * core_area
     core_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap_up(core_width, X_GRID)
-    core_height = snap_up(core_area / core_width, Y_GRID)
+    # The height takes the nearest step of its coarse grid and the width the
+    # fine steps that hold the area, so that the core exceeds its area by less
+    # than one fine step (snapping both up added 1.6% in run r3).
+    core_height = max(Y_GRID, round(core_area / core_width / Y_GRID) * Y_GRID)
+    core_width = snap_up(core_area / core_height, X_GRID)
     die_width = core_width + margin_x
     die_height = core_height + margin_y
     return core_area, core_width, core_height, die_width, die_height
