@@ -77,8 +77,12 @@ flow-band-abstract: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_ban
 GDS_STAMP = python3 $(FLOW_ROOT)/scripts/gds_stamp.py
 copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 
-# Band through detailed routing, fill and GDS, under the names that sign-off reads
-flow-band-final: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_band/floorplan.mk $(BAND_RESULTS)/1_2_yosys.v
+# Band through detailed routing, fill and GDS, under the names that sign-off reads.
+# The flow merges the GDS again on every call, so it is called only when the
+# band's netlist, constraints or settings changed (the first stage's inputs).
+BAND_FINAL = $(BAND_RESULTS)/6_final.gds
+flow-band-final: $(BAND_FINAL)
+$(BAND_FINAL): $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_band/floorplan.mk $(BAND_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DESIGN_CONFIG=$(BAND_CONFIG) $(call FLOW_KEEP,$(BAND_RESULTS)) finish
 	$(GDS_STAMP) $(BAND_RESULTS)/6_final.gds
 	ln -sf $(BAND_RESULTS)/6_final.def $(FLOW_BUILD)/scrx_band/final.def
@@ -86,16 +90,17 @@ flow-band-final: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_band/f
 
 # Band hand-off views from the routed band
 VIEWS = $(FLOW_ROOT)/build/views/scrx_band
-flow-band-views: flow-band-final
+flow-band-views: $(VIEWS)/scrx_band.lef
+$(VIEWS)/scrx_band.lef: $(BAND_FINAL) $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract_lef.py $(BAND_SDC)
 	mkdir -p $(VIEWS)
 	$(call band_view,6_final,$(VIEWS),SS,WC) VIEW_SHAPES=$(VIEWS)/scrx_band_shapes.lef
 	$(call band_view,6_final,$(VIEWS),TT,TC)
 	$(call band_view,6_final,$(VIEWS),FF,BC)
-	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef
 	$(call copy_changed,$(BAND_RESULTS)/6_final.gds,$(VIEWS)/scrx_band.gds)
 	$(call copy_changed,$(BAND_RESULTS)/6_final.v,$(VIEWS)/scrx_band.v)
 	$(call copy_changed,$(BAND_RESULTS)/6_final.spef,$(VIEWS)/scrx_band.spef)
 	$(call copy_changed,$(BAND_SDC),$(VIEWS)/scrx_band.sdc)
+	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef
 
 $(FLOW_BUILD)/scrx_top/floorplan.mk: $(FLOW_ROOT)/flow/floorplan.py $(FLOW_BUILD)/scrx_band/floorplan.mk
 	python3 $< top --band $(FLOW_BUILD)/scrx_band/floorplan.json --out $(dir $@)
@@ -114,7 +119,9 @@ flow-top: flow-band-abstract $(FLOW_BUILD)/scrx_top/floorplan.mk $(TOP_RESULTS)/
 	  $(or $(FLOW_TARGET),place)
 
 # Top from the band's views through detailed routing, with the bands merged into its GDS
-flow-top-final: flow-band-views $(FLOW_BUILD)/scrx_top/floorplan.mk $(TOP_RESULTS)/1_2_yosys.v
+TOP_FINAL = $(TOP_RESULTS)/6_final.gds
+flow-top-final: $(TOP_FINAL)
+$(TOP_FINAL): $(VIEWS)/scrx_band.lef $(FLOW_BUILD)/scrx_top/floorplan.mk $(TOP_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(call FLOW_KEEP,$(TOP_RESULTS)) BAND_ABSTRACT=$(VIEWS) finish
 	$(GDS_STAMP) $(TOP_RESULTS)/6_final.gds
 	ln -sf $(TOP_RESULTS)/6_final.def $(FLOW_BUILD)/scrx_top/final.def
