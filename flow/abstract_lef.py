@@ -11,9 +11,11 @@ STRAP_LAYER = "M6"
 # M5 stays open along the south edge up to the pins' top, so that the top's
 # wires reach the pins from outside the band. The band's own wires leave the
 # pins upward from there, so a higher strip let the top's router lay wires
-# across them (14 shorts in the GDS that the router did not see).
+# across them (14 shorts in the GDS that the router did not see). Each pin's
+# column is open by one M5 spacing on either side: the band's own wires run on
+# the neighbouring tracks, 0.024 um from some pins.
 PIN_EDGE = "south"
-PIN_CLEARANCE = 0.072
+PIN_CLEARANCE = 0.024
 
 
 def main():
