@@ -137,14 +137,17 @@ check-floorplan: flow-check
 
 pictures: flow-pictures
 
-# Whole sign-off of both levels from a clean build, band first, then the project's own checks
+# Whole sign-off of both levels from a clean build, band first, then the project's own
+# checks. The recursive call stands on a line of its own, so that a dry run stays dry.
+OWN_CHECKS = check-withdrawn check-withdrawn-layout check-targets check-bumps check-reset check-scan \
+  check-ir-spread check-flat-timing
 signoff: release vectors flow
-	status=0; \
-	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) || status=1; \
-	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k check-withdrawn check-withdrawn-layout check-targets check-bumps check-reset check-scan \
-	  check-ir-spread check-flat-timing || status=1; \
-	exit $$status
+	mkdir -p build/signoff
+	rm -f build/signoff/whole.failed
+	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) || touch build/signoff/whole.failed
+	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) || touch build/signoff/whole.failed
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	test ! -e build/signoff/whole.failed
 
 clean:
 	rm -rf build/ci build/signoff build/synth build/flow build/release tb/vectors
