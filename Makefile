@@ -12,10 +12,11 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/handoff.mk
 
 .PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-placed \
         check-withdrawn check-withdrawn-layout check-floorplan signoff-layout check-targets check-reset \
-        check-scan check-scan-top check-bumps check-ir-spread check-flat-timing flow pictures signoff clean
+        check-scan check-scan-top check-bumps check-ir-spread check-flat-timing check-handoff flow pictures signoff clean
 
 all: flow
 
@@ -125,6 +126,19 @@ check-scan:
 
 check-scan-top:
 	$(PYTHON) scripts/scan_flush.py --level scrx_top --stage 6_final --band-stub
+
+# Hand-off views against each other and the layout, from make handoff
+check-handoff:
+	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF)
+	@echo "check-handoff: the check must fail on a hand-off that lacks a pin and a listed view"
+	rm -rf $(HANDOFF)_bad
+	cp -al $(HANDOFF) $(HANDOFF)_bad
+	sed -i '/^  PIN rst_n$$/,/^  END rst_n$$/d' $(HANDOFF)_bad/scrx_top/scrx_top.lef
+	sed -i '/scrx_band_TT.lib/d' $(HANDOFF)_bad/manifest.tsv
+	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF)_bad >$(HANDOFF)_bad.log; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF)_bad.log
+	grep -q '^FAIL  scrx_top lef pins match' $(HANDOFF)_bad.log && grep -q '^FAIL  manifest lists every view' $(HANDOFF)_bad.log
+	rm -rf $(HANDOFF)_bad
 
 # Layout of both levels through detailed routing, with the band's views between them
 flow: release synth
