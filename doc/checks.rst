@@ -3,7 +3,8 @@ Layout, scan and reset checks
 
 The sign-off command does not trace scan chains, does not simulate the design from an unknown state, and does not
 measure the chip-level floorplan targets or place the supply bumps, it times each level
-alone, and it draws a hardened band's whole current at one node of the top's grid. Six scripts cover these. Each prints one line per check as it runs,
+alone, it draws a hardened band's whole current at one node of the top's grid, and it does not hold a block's
+timing model or abstract to its layout. Seven scripts cover these. Each prints one line per check as it runs,
 ends with a line such as ``19 passed, 0 failed``, and exits with 1 on any failure. A missing input, database or tool
 is a failure too, never a pass. Their outputs go to ``build/checks/``.
 
@@ -28,6 +29,8 @@ is a failure too, never a pass. Their outputs go to ``build/checks/``.
    * - ``scripts/ir_spread.py``
      - The top's static drop with each band's current spread over the band's M6 supply pins, added to the drop of
        the top's own load, stays within the top's 2.0% budget.
+   * - ``scripts/check_handoff.py``
+     - Every view that ``make handoff`` writes agrees with the netlists, the layouts and the other views.
 
 Scan shift simulation
 ---------------------
@@ -373,6 +376,55 @@ out of a band +46.4 ps and +65.7 ps. Hold inside a band reads the same flat as a
 6 ps that flat timing can cost a block did not appear here. The 47 unconstrained endpoints in func are the scan
 inputs of the 36 chains (false in func), the reset synchronizers' first stages and 9 unread APB inputs.
 
+Hand-off views
+--------------
+
+``make handoff`` ends with ``scripts/check_handoff.py build/handoff``, and ``make check-handoff`` runs it alone.
+Each line holds one view to another source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Held against
+   * - manifest
+     - the folder, file by file, with each size and sha256, and the list of views that a hand-off must hold
+   * - abstracts
+     - the netlist's ports and their directions, the GDS boundary (layer 235), the supply layers of each level (M8
+       and M9 at the top, M6 at the band), and blocks on M1 to M7 (M1 to M5 at the band) that leave open only
+       strips of at most 1 um at the edges and cover no pin
+   * - pin openings
+     - the GDS: the metal of each pin's layer inside the opening that the abstract leaves beside the pin must all
+       touch the pin, so that no other net lies where the parent may route
+   * - pin order
+     - the generated south order of the top and spine order of the band, against the pins' positions in the
+       abstracts
+   * - timing models
+     - the netlist's ports, the library name and nominal voltage of each corner, arcs to a clock on every port but
+       those that the constraints cut or hold, the clock tree paths on the clocks, and a clock-to-output that falls
+       from SS to TT to FF, which fails when a view took another corner's libraries
+   * - constraints
+     - the clock period and the value of ``scan_en`` in each mode, a driving cell without a library on every input,
+       no ``source`` of the sign-off helper, and every port and reference register found in the netlist
+   * - parasitics, netlists
+     - the design name of each SPEF, the module of each netlist and the four bands in the top's
+   * - GDS
+     - the top cell's name, four ``scrx_band`` instances in the top's GDS whose cell equals the band's own GDS in
+       shapes and instances, and no empty cell but the release's SRAM shapes
+   * - release
+     - the SRAM shapes that the netlists use are listed, and the withdrawn shape is absent and recorded as removed
+
+The check reads the GDS files with KLayout's Python module, so ``HANDOFF_PYTHON`` (``$PYTHON_EXE`` where it is
+set) must have it. It prints one line for each item, ends with ``N passed, M failed`` and exits with 1 on any
+failure. Findings that stand in the delivered views are listed in ``KNOWN`` at the head of the script with their
+cause, and the item fails if one of them is no longer found. The only one is the band's abstract, which leaves
+0.072 um open beside its pins: at ``rpt_frequency[1]`` and ``rpt_frequency[4]`` the M5 jogs of ``sym_index[0]``
+and ``sym_data[26]`` stand 0.024 um from the pin inside that opening. The top's abstract therefore opens one
+spacing of the layer, and its openings hold no other net's metal.
+
+On the views of run r3 the check passed 72 items in 28 s (run h1).
+
 Failures on bad inputs
 ----------------------
 
@@ -414,6 +466,11 @@ Each check was seen to fail on an input that breaks it. The inputs are kept in `
    * - ``ir_spread.py``
      - ``tests/checks/corner_bumps_top.toml``, one feed point of each supply in the die's south-west corner
      - the bands' load drops 3,205 mV on VDD and 2,851 mV on VSS, against 2.0% with the own load, exit 1
+   * - ``check_handoff.py``
+     - a hard-linked copy of ``build/handoff`` whose top abstract lacks the ``rst_n`` pin and whose manifest lacks
+       the row of ``scrx_band_TT.lib``, made by ``make check-handoff``
+     - the manifest misses a view, lists the folder wrongly and has a wrong digest, and the abstract's pins differ
+       from the netlist in ``rst_n``: 68 passed, 4 failed
 
 To repeat the first and the last::
 
