@@ -144,6 +144,9 @@ explains its cause and fix.
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
 
+The hand-off views written from the r3 layouts, with the time that ``make handoff`` took and what its check found,
+are recorded in :doc:`h1_handoff`.
+
 .. toctree::
 
    s1_first_synthesis
@@ -151,3 +154,4 @@ its ``record`` check compares against.
    r1_first_routing
    r2_first_signoff
    r3_whole_signoff
+   h1_handoff
