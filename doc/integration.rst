@@ -1,53 +1,94 @@
 Integration notes
 =================
 
-This section is for you if you place ``scrx_top`` in the hub DSP. It collects what the chip around the slice must
-provide and what it can rely on. The ports and registers themselves are specified in :doc:`interface`.
+``scrx_top`` is a hard macro of 523.584 by 332.64 um that holds four copies of the ``scrx_band`` partition and the
+top's own logic. This section is for you if you place it in the hub DSP. It gives what the chip around the slice
+must provide, what the slice does at its pins, and where each view comes from. The ports and registers themselves
+are specified in :doc:`interface`. The slice is not signed off yet, and the open items at the end say what is
+missing, each with its figure.
 
-Hand-off
---------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - ``scrx_top`` with the four bands merged, and ``scrx_band`` on its own
-   * - LEF
-     - abstracts of both levels; the band blocks M1 to M5 whole and M6 only at its supply straps
-   * - Liberty
-     - the band at SS, TT and FF, each written from a session with one corner loaded
-   * - netlist, SPEF, SDC
-     - the routed netlist and extracted parasitics of each level, and the constraints by mode
-   * - pin order
-     - the south edge's order, generated from the spine's interface definition
-   * - SRAM release
-     - the script that derives the release from the installed ASAP7 platform without the single-port 64x256
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - west edge, M4, y = 2.16 um
+     - 1.35 GHz (740.7 ps)
+     - 100 MHz
+     - the bands, the spine and the frequency loop
+   * - ``pclk``
+     - west edge, M4, y = 2.928 um
+     - up to 100 MHz
+     - 100 MHz
+     - the APB slave alone
 
-``make`` builds every view from a clean checkout. The release script is the only source of SRAM views: the flow never
-reads the kit's platform folder directly.
+The two clocks have no phase relation, and every path between them passes a synchronizer or a held bus. Both
+enter at the south-west corner beside ``rst_n`` and ``presetn``, and the slice's own trees distribute them.
 
-Clocks and resets
------------------
+The port budgets do not count from the ``clk`` pin. The sample and symbol pins are timed against a register whose
+clock arrives at the mean clock arrival of the top's registers, which lies 482.7 ps after the ``clk`` pin at SS and
+269.7 ps at FF (run r3). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
+20.5 ps at SS (run r3). The budgets therefore assume that the front end's launch registers and the FEC's capture
+registers are clocked at the same time as the slice's port registers. You must build the hub's tree so that the
+front end's and the FEC's clocks arrive with the same latency as the slice's port registers. The 300 ps of input
+delay and the 335 ps of output delay hold only when the two arrive together. The flat timing of the whole
+die, with the bands' netlists and parasitics in place of their timing models, put the mean clock arrival of the port
+registers alone at 510.1 ps at SS and 294.0 ps at FF, with every port register within 13.8 ps and 10.6 ps of it
+(run r3). That is the arrival to balance against when you time the hub flat.
 
-``clk`` must run at 1.35 GHz in functional mode and ``pclk`` at up to 100 MHz, with no phase relation between them.
-Both enter on the west edge. In scan shift both run at 100 MHz.
+The Liberty views carry the slice's insertion delay on the clock pins (``min_clock_tree_path`` and
+``max_clock_tree_path``), and leave the source latency to your tree.
 
-``rst_n`` and ``presetn`` may be asserted and released at any time, each with or without the other. Each is
-synchronized inside the slice, so a reset pulse must last at least three cycles of its own clock. After ``rst_n`` is
-released the slice initializes its SRAMs for about 130 ``clk`` cycles. During that time samples are dropped, error
-reports are ignored, and every APB access to the ``clk`` side ends with ``apb_pslverr``. Poll the ``STATUS`` register
-until it reports ready before you configure the map and the loop. What each reset alone does is specified in
-:doc:`interface/top`.
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each may be asserted at any time, with or
+without the other, and each enters a two-stage synchronizer in its own domain, so it is asserted and released on an
+edge of its own clock. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``presetn`` for at least 3
+``pclk`` cycles, so that the reset reaches the logic while the pin is still low. After a shorter ``presetn`` pulse
+from an unknown state, ``apb_pready`` can still show its old value at the first ``pclk`` edge after the release.
+The slice needs no order between the two resets, and a reset of one domain leaves the other working.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edges after the pin changes
+   * - top's ``clk`` logic in reset, ``symK_valid`` low
+     - 3 after ``rst_n`` falls
+   * - ``symK_data`` and ``symK_index`` zero
+     - 7 after ``rst_n`` falls, until the first symbol after the reset
+   * - top's ``clk`` logic leaves reset
+     - 2 after ``rst_n`` rises
+   * - bands leave reset and take samples
+     - 3 after ``rst_n`` rises
+   * - both top SRAMs initialized, reports accepted, ``STATUS`` ready
+     - 130 after ``rst_n`` rises
+
+After ``rst_n`` is released the top writes zeros into its loop-state and error-power SRAMs, one address a cycle
+for 128 cycles. Meanwhile the bands already take samples, but their error reports are dropped, so the frequency
+loops hold. Every APB access ends with ``apb_pslverr`` and writes nothing until the initialization is done. Read
+``STATUS`` until an access ends without ``apb_pslverr``, and only then configure the map and the loop.
+
+After ``presetn`` is released the slave holds ``apb_pready`` low for 8 ``pclk`` cycles, and then until the
+acknowledge from ``clk`` is low, so an access started in that time waits and is then carried out. What each reset
+alone does is specified in :doc:`interface/top`.
 
 Data path
 ---------
 
-The sample and symbol pins are on the south edge in the spine's bit-interleaved order. The slice takes samples with
-300 ps of input delay and drives symbols with 335 ps of output delay, both counted from ``clk``. There is no
-back-pressure in either direction: samples are taken in every cycle in which their valid is 1, and the FEC must accept
-a symbol in every cycle in which its valid is 1. Each band yields 16 symbols per 20 cycles at full input rate.
+The sample and symbol pins are on the south edge on M5 in the spine's bit-interleaved order. The slice takes samples
+with 300 ps of input delay and drives symbols with 335 ps of output delay, both counted from the mean clock arrival
+above. There is no back-pressure in either direction: samples are taken in every cycle in which their valid is 1,
+and the FEC must accept a symbol in every cycle in which its valid is 1. Each band yields 16 symbols per 20 cycles at
+full input rate.
 
 A band needs 160 valid samples to fill a half of its corner turn, and the filter bank's history takes the first 120
 samples after a reset. The first symbols therefore leave a few hundred cycles after traffic starts.
@@ -59,16 +100,184 @@ After initialization, write each subcarrier's remote into the map, and set the e
 and ``LOOP`` if the reset values do not suit your link. The frequency loop scales its gain by the number of
 subcarriers on a remote, so one setting serves every remote. Error power accumulates per subcarrier until you clear it.
 
-Physical
+Supplies
 --------
 
-The slice's supply pins are on M9, and the top's M8 and M9 mesh reaches the bands' M6 straps through M7. Signals use M1
-to M7, so M8 and M9 above the slice are free for power only. The static drop budget of 3% per rail is shared as 2.0% in
-the top and 1.0% in each band, and you must feed the mesh as the package would.
+The slice is fed from a fine-pitch area array of 360 bumps with 16 um pads at a 21.6 um pitch, 24 columns by 15 rows
+centred on the die, with VDD and VSS alternating like a chessboard (180 of each). The first VDD bump stands at
+(13.39, 15.12) um. Each bump lands on the M9 straps of its own net under its pad. The floorplan derives the array
+(Floorplan, supply bumps).
 
-Test
+The top's mesh is VDD and VSS straps of 1.6 um at a 7.2 um pitch, upright on M9 and across on M8. Both layers carry
+power only. The abstract gives the M9 straps and the M8 straps as the ``VDD`` and ``VSS`` pins, so you may join the
+mesh on either layer. Below M8 the top's M7 straps reach the bands' M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power on the ``workload`` run, TT
+     - Static drop budget
+     - Drop measured
+     - Run
+   * - ``scrx_band``, each copy
+     - 158.7 mW (226.7 mA)
+     - 1.0%
+     - 0.98% on VDD, 0.89% on VSS (sign-off)
+     - r3
+   * - ``scrx_top`` with its four bands
+     - 665.4 mW, 30.8 mW of it the top's own
+     - 2.0%
+     - 1.59% on VDD, 1.89% on VSS with each band's current spread over its pins (the project's drop check);
+       5.73% and 4.72% in sign-off, which draws each band at one node (open)
+     - r3
+
+The ``workload`` run drives every band with continuous input. The drop budget of 3% per rail is split as 2.0% in the
+top and 1.0% in each band. The top's figures take the bumps as ideal supplies, and the band's its own supply pins, so
+the drop in the package and in your supply up to the bumps comes on top of them.
+
+Scan
 ----
 
-Full scan has 36 chains: 8 in each band and 4 in the top's own logic, with all scan pins on the north edge. Hold
-``scan_en`` at 0 in functional operation. The chains invert, because ASAP7's scan flip-flops have only an inverted
-output.
+Full scan has 36 chains, all shifted at 100 MHz. Every scan pin stands on the north edge on M7, centred at a 1.28 um
+pitch, with ``scan_en`` first at x = 215.04 um, then ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flip-flops in each
+   * - 0 to 31, eight in each band
+     - ``scan_in[8K+7:8K]``, ``scan_out[8K+7:8K]`` for band ``K``
+     - ``clk``
+     - 2,376
+   * - 32, 33, 34, the top's ``clk`` logic
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - ``clk``
+     - 1,022, 1,021, 1,022
+   * - 35, the APB slave
+     - ``scan_in[35]``, ``scan_out[35]``
+     - ``pclk``
+     - 84
+
+The lengths are those that the scan check traced on the routed layout (run r3). Chain 35 runs on ``pclk`` and holds
+nothing else, so shift it with ``pclk`` and time its ports against ``pclk``. Every other chain and ``scan_en`` are
+timed against ``clk``. The constraints give each scan port 4 ns of input or output delay, 40% of the shift period.
+
+Hold ``scan_en`` at 0 in functional operation. At 1 it selects the scan input of every flip-flop and holds every
+lane clock gate open. Scan capture is not a mode of this release, so only shift is timed. The chains invert at every
+stage, because ASAP7's scan flip-flops have only an inverted output.
+
+SRAM release
+------------
+
+The slice is built on a release derived from the installed ASAP7 platform of OpenROAD-flow-scripts without the
+single-port 64x256 shape (``fakeram7_64x256``). ``scripts/derive_release.py`` copies the platform to
+``build/release/asap7``, removes that shape's LEF, Liberty and Verilog views and its entry in ``ram/cva6.cfg``, and
+writes what it removed to ``build/release/withdrawn.txt``. It imports ``scripts/check_withdrawn.py``, which then
+finds no view of the shape in the release. ``make release`` runs it, and the flow reads no other SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Size (um)
+     - In each band
+     - In the top
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 6 (context store)
+     - 0
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4 (corner turn)
+     - 2 (loop state, error power)
+
+The slice therefore holds 42 SRAM macros. Their Liberty views are typical only, and the constraints derate their
+cells by 10%. The release has no layout of either shape, so both are empty cells in the GDS. Before tape-out you must
+merge the SRAM layouts under the same cell names.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/`` from a routed build. It never runs the flow. It stops and
+names each missing result when a level is not routed, and it stops when the band's views in
+``build/views/scrx_band/`` are not those of the routed band. Route both levels with ``make flow`` first. To write the
+views of another routed build, name its folders with ``HANDOFF_BAND`` and ``HANDOFF_TOP`` (each holding the level's
+``6_final.*``) and ``HANDOFF_VIEWS`` (the band's views that the top was built on). On the layouts of run r3 the
+target took 88 s (run h1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``scrx_top/scrx_top.gds``
+     - the top with the four bands merged, as the flow streamed it
+   * - ``scrx_top/scrx_top.lef``
+     - abstract with every signal pin on its edge, M1 to M7 blocked over the whole die but for one spacing beside
+       each pin, and the M8 and M9 straps as the supply pins
+   * - ``scrx_top/scrx_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model at each corner, each written in a session with only that corner's libraries and the band's view
+       of the same corner, from the ``func`` constraints without their driving cells
+   * - ``scrx_top/scrx_top.v``
+     - routed netlist, the bands as macros
+   * - ``scrx_top/scrx_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics, one file for each corner
+   * - ``scrx_top/scrx_top_func.sdc``, ``scrx_top_shift.sdc``
+     - constraints of each mode, read behind the clock tree with the mode set as sign-off sets it
+   * - ``scrx_band/``
+     - the same files of the band. The GDS, abstract, netlist and timing models are the band's views that the top
+       was built on, and the constraints are written in the same way as the top's
+   * - ``pin_order/top_south.txt``, ``band_spine.txt``
+     - the south pin order of the top and the spine order of a band's pins, generated from the spine's interface
+       definition (Top ports and spine, Spine pin order)
+   * - ``release/``
+     - the release script and the check that it imports, the record of what the release removed, and
+       ``sram_shapes.tsv``, every SRAM shape of the release with its size, its views and its instances in each level
+   * - ``manifest.tsv``
+     - every file with its size and sha256
+
+The constraint files stand alone. Each names the reference register of the port budgets, which sign-off's helper
+chose with all three corners loaded, and each driving cell names no library, so the file serves every corner. The
+kit's extraction rules hold one process corner, so the three SPEF files of a level are the same extraction under
+each corner's name.
+
+The target ends with ``scripts/check_handoff.py``, which holds each view against the netlists and the layouts
+(Layout, scan and reset checks, hand-off views). ``make check-handoff`` runs the check again and then on a copy that
+lacks a pin and a manifest row, where it must fail.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Top sign-off fails DRC on M4 spacing (M4.S.2) at the pin edge of the three mirrored lane-0 SRAMs in every
+       band. The fix belongs to the band's grid, and both levels must then be built again.
+     - 20 markers on 361 of the top's 1,802 windows, all in ``u_band2`` and ``u_band3``; a probe of the band's GDS
+       finds 27 such places in each copy
+     - r3
+   * - Top sign-off's static drop, which draws each band's whole current at one node of its supply pin. It stands
+       as a tool item, and the project's drop check with the current spread over the pins stands in.
+     - 5.73% on VDD and 4.72% on VSS against 2.0%; 1.59% and 1.89% spread
+     - r3
+   * - DRC of both levels ran on a sample of windows.
+     - band 73 of 364, top 361 of 1,802
+     - r3
+   * - The top's timing models have no arcs on ``scan_in`` and ``scan_en``, because ``func`` cuts the scan inputs
+       and holds ``scan_en``. Time the chains at the hub with the ``shift`` constraints.
+     - 36 ``scan_in`` pins and ``scan_en`` without arcs, as the hand-off check expects
+     - h1
+   * - The band's abstract, as the top was built on it, leaves 0.072 um open beside each pin. Another net's M5 wire
+       stands inside that opening at two pins. The top's own abstract opens only one spacing.
+     - 0.024 um from ``rpt_frequency[1]`` and ``rpt_frequency[4]``; the top's LVS passed
+     - h1
+   * - The SRAM cells in both GDS files are empty.
+     - 42 macros of 2 shapes
+     - h1
