@@ -31,6 +31,8 @@ STEPS = [
     ("check-bumps", "the top's supply bumps land on its routed mesh"),
     ("check-scan-top", "scan shift through the top's own chains"),
     ("check-withdrawn-layout", "no withdrawn SRAM shape in a routed layout"),
+    ("handoff", "hand-off views of both routed levels, checked against the netlists and layouts"),
+    ("check-handoff", "the hand-off check fails on a hand-off that lacks a pin and a listed view"),
 ]
 
 
