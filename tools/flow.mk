@@ -152,6 +152,7 @@ flow-pictures:
 
 # Flat timing of the die from each level's sign-off outputs, in the layout tool. Its
 # warning LPN-0068, that the design is linked from Liberty alone, is expected.
+FLAT_TIMING = python3 $(FLOW_ROOT)/scripts/flat_timing.py --openroad $(shell command -v laypnr) \
+  --platform $(FLOW_PLATFORM) --allow-warning LPN-0068
 flat-timing:
-	python3 $(FLOW_ROOT)/scripts/flat_timing.py --openroad $(shell command -v laypnr) --platform $(FLOW_PLATFORM) \
-	  --allow-warning LPN-0068 $(FLAT_TIMING_ARGS)
+	$(FLAT_TIMING) $(FLAT_TIMING_ARGS)
