@@ -33,12 +33,10 @@ RULES = {
     },
 }
 
-# Findings that stand in the delivered views, each with its cause. The band's abstract,
-# as the top was built on it, opens 0.072 um beside each pin, and the M5 jogs of
-# sym_index[0] and sym_data[26] stand 0.024 um beside these two pins. The top's LVS passed.
-KNOWN = {
-    "scrx_band gds access windows free of other metal": {"rpt_frequency[1] on M5", "rpt_frequency[4] on M5"},
-}
+# Findings that stand in the delivered views, each with its cause. None stands: the band's
+# abstract opened 0.072 um beside each pin until run r4, where the band's own M5 jogs stood
+# 0.024 um beside two pins, and now opens one spacing.
+KNOWN = {}
 
 # Metal layers of the GDS by LEF name: drawing and pin datatypes
 GDS_METAL = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
