@@ -96,25 +96,26 @@ check-bumps:
 	$(PYTHON) scripts/bump_sources.py --def tests/checks/sparse_mesh_top.def; test $$? -eq 1
 
 # The top's drop with the bands' load spread over their pins, which sign-off's drop
-# check draws at one node of each band (signoff/pending), from the band's whole run.
-# The own-load drops are sign-off's, with the top's own load alone (run r3).
+# check draws in the band's centre column (signoff/pending), from the band's whole
+# run, plus sign-off's drop of the same top with its own load alone
+IR_OWN = build/signoff/ir_own/scrx_top
 IR_SPREAD = $(PYTHON) scripts/ir_spread.py --def $(TOP_RESULTS)/6_final.def --band-lef build/views/scrx_band/scrx_band.lef \
-  --band-report build/signoff/scrx_band/report.json --own VDD=1.27 --own VSS=1.60
+  --band-report build/signoff/scrx_band/report.json --own-report $(IR_OWN)/report.json
 check-ir-spread:
+	$(SIGNOFF) run signoff/scrx_top_own_load.toml --only ir -j $(SIGNOFF_CORES) --out $(IR_OWN)
 	$(IR_SPREAD) --config signoff/scrx_top.toml
 	@echo "check-ir-spread: the check must fail when one bump feeds each supply"
 	$(IR_SPREAD) --config tests/checks/corner_bumps_top.toml; test $$? -eq 1
 
 # Flat timing of the die from both levels' whole sign-off runs
 check-flat-timing:
-	$(MAKE) --no-print-directory flat-timing
+	$(FLAT_TIMING)
 	@echo "check-flat-timing: the check must fail on constraints that the die can't meet"
-	$(MAKE) --no-print-directory flat-timing FLAT_TIMING_ARGS='--sdc tests/checks/flat_timing_bad.sdc --modes func \
-	  --corners SS --out build/flat/bad'; test $$? -ne 0 && grep -q '^FAIL  func SS: setup_wns_ps -' build/flat/bad/summary.txt
+	$(FLAT_TIMING) --sdc tests/checks/flat_timing_bad.sdc --modes func --corners SS --out build/flat/bad; \
+	  test $$? -ne 0 && grep -q '^FAIL  func SS: setup_wns_ps -' build/flat/bad/summary.txt
 	@echo "check-flat-timing: the check must fail on port registers far from their mean clock arrival"
-	$(MAKE) --no-print-directory flat-timing FLAT_TIMING_ARGS='--sdc tests/checks/port_skew_bad.sdc --modes func \
-	  --corners SS --out build/flat/bad_skew'; test $$? -ne 0 && grep -q '^FAIL  func SS: port registers within' \
-	  build/flat/bad_skew/summary.txt
+	$(FLAT_TIMING) --sdc tests/checks/port_skew_bad.sdc --modes func --corners SS --out build/flat/bad_skew; \
+	  test $$? -ne 0 && grep -q '^FAIL  func SS: port registers within' build/flat/bad_skew/summary.txt
 
 check-reset:
 	$(PYTHON) scripts/reset_fourstate.py --level scrx_band

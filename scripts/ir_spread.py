@@ -1,28 +1,30 @@
 #!/usr/bin/env python3
 # Static drop of the top's grid under the bands' load, spread over the bands' supply pins
 #
-# Sign-off's drop check draws a hardened block's whole current at one node of the
-# supply pin nearest the block's centre. A band draws its current through all of its
-# M6 pin straps, so this check spreads each band's current along those straps, in
-# proportion to their length, and solves the top's M6 to M9 grid for it: the top's
-# straps and the bands' pin straps as sheet resistors between the vias that join
-# them, each via array as its cuts in parallel, and the package's bumps (the feed
-# points of the top's sign-off configuration) as ideal supplies. The top's own cells
-# and SRAMs are not loaded here; sign-off's drop check measured their drop alone, and
-# the two add (the grid is linear), so the check holds the sum of both worst drops
-# to the top's budget.
+# Sign-off's drop check loads each band on the top's grid at one node of each of the
+# band's across M6 pin straps, all in the band's centre column, and the pin strap
+# then carries each share along its thin M6 to the nearest vias of the top. A band
+# draws its current through every via between its M5 straps and those pin straps, so
+# this check spreads each band's current along its M6 pin straps, in proportion to
+# their length, and solves the top's M5 to M9 grid for it: the top's straps and the
+# bands' pin straps as sheet resistors between the vias that join them, each via
+# array as its cuts in parallel, and the package's bumps (the feed points of the
+# top's sign-off configuration) as ideal supplies. The top's own cells and SRAMs are
+# not loaded here. Sign-off's drop check of the same build with no band power gives
+# their drop, and the two add (the grid is linear), so the check holds the sum of
+# both worst drops to the top's budget.
 #
-# The bands' pin straps keep their metal's resistance, so the drop along them between
-# the top's vias counts here; the band's own drop check feeds the band at those pins
-# and leaves it out. --point draws each band's current at the one node nearest its
-# centre instead, as sign-off does, and --ideal-pins makes the pin straps lossless,
-# as sign-off's figures imply; with both, this model can be compared with sign-off's.
+# --point loads each band as sign-off does instead, with an equal share at the node
+# of each across pin strap in the band's centre column, so that this model can be
+# compared with sign-off's own figures.
 #
-# The check fails on a missing or unread input, a via or feed point that lands on no
-# strap of its net, a loaded strap that no via joins, a loaded part of the grid that
-# reaches no feed point, a solve that does not converge, or a drop over the budget.
+# The check fails on a missing or unread input, an own-load report of another
+# layout, a via or feed point that lands on no strap of its net, a loaded strap that
+# no via joins, a loaded part of the grid that reaches no feed point, a solve that
+# does not converge, or a drop over the budget.
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -33,12 +35,13 @@ from pathlib import Path
 import numpy as np
 
 NETS = ("VDD", "VSS")
-METALS = ("M6", "M7", "M8", "M9")
+METALS = ("M5", "M6", "M7", "M8", "M9")
 # Sheet resistance of each metal in ohm per square and of each cut in ohm: the
 # values that sign-off's drop check gives the kit's layers.
-SHEET = {"M6": 0.38, "M7": 0.401, "M8": 0.401, "M9": 0.401}
-CUT = {"V6": 8.2, "V7": 8.2, "V8": 6.3}
+SHEET = {"M5": 0.463, "M6": 0.38, "M7": 0.401, "M8": 0.401, "M9": 0.401}
+CUT = {"V5": 11.8, "V6": 8.2, "V7": 8.2, "V8": 6.3}
 IDEAL = 1e-6  # ohm per square of a lossless pin strap, with --ideal-pins
+OWN_DROP = re.compile(r"^\s*([0-9.]+)\s*%")
 
 
 def stop(text):
@@ -161,6 +164,27 @@ def read_sources(path):
     return sources
 
 
+def read_own_drop(path, def_path):
+    """Return sign-off's drop of each net in percent from its run with the top's own load alone."""
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        stop(f"the own-load sign-off report {path} can't be read: {error}")
+    digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
+    judged = [name for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
+    if not judged or any(report["inputs"][name] != digest for name in judged):
+        stop(f"the own-load sign-off report {path} judged another layout than {def_path}")
+    items = {item.get("name"): item for item in report.get("checks", {}).get("ir", {}).get("items", [])}
+    drops = {}
+    for net in NETS:
+        item = items.get(f"drop/{net}")
+        found = OWN_DROP.match(item.get("text", "")) if item else None
+        if not found:
+            stop(f"the own-load sign-off report {path} gives no drop for {net}")
+        drops[net] = float(found.group(1))
+    return drops
+
+
 def read_band_power(path):
     try:
         report = json.loads(path.read_text())
@@ -263,21 +287,19 @@ def build(net, vias, bands, outline, wires, placed, pins, band_amps, point):
             continue
         grid.edges.append((grid.node(bottom, bottom.along(x, y)), grid.node(top, top.along(x, y)), CUT[cut] / cuts))
     if unattached:
-        stop(f"{unattached} {net} vias between M6 and M9 land on no strap of their net")
+        stop(f"{unattached} {net} vias between M5 and M9 land on no strap of their net")
 
-    # each band's current at the one node nearest its centre, as sign-off draws it
+    # as sign-off loads a band: an equal share at each across pin strap, in the band's centre column
     point_loads = []
     if point:
         for band, (ox, oy) in bands.items():
-            cx, cy = ox + outline[0] / 2, oy + outline[1] / 2
-            across = [strap for strap in band_straps[band] if not strap.upright]
+            cx = ox + outline[0] / 2
+            across = [strap for strap in band_straps[band] if not strap.upright and strap.low <= cx <= strap.high]
             if not across:
-                stop(f"the band's {net} pins have no strap across the band")
-            nearest = min(across, key=lambda strap: abs(strap.centre - cy))
-            strap = grid.find("M6", net, cx, nearest.centre)
-            if strap is None:
-                stop(f"no {net} pin strap of {band} passes its centre")
-            point_loads.append((grid.node(strap, strap.along(cx, nearest.centre)), band_amps))
+                stop(f"no {net} pin strap of {band} crosses its centre column")
+            for pin in across:
+                strap = grid.find("M6", net, cx, pin.centre)
+                point_loads.append((grid.node(strap, strap.along(cx, pin.centre)), band_amps / len(across)))
     return grid, point_loads
 
 
@@ -389,28 +411,22 @@ def main():
     parser.add_argument("--config", type=Path, required=True, help="the top's sign-off configuration, for the bumps")
     parser.add_argument("--volts", type=float, default=0.7, help="supply in volts")
     parser.add_argument("--budget", type=float, default=2.0, help="the top's drop budget in percent")
-    parser.add_argument("--own", action="append", default=[], metavar="NET=PCT",
-                        help="sign-off's drop of the top's own load alone, in percent")
-    parser.add_argument("--point", action="store_true", help="draw each band's current at one node, as sign-off does")
+    parser.add_argument("--own-report", type=Path, required=True,
+                        help="report.json of sign-off's drop check of the same top with no band power")
+    parser.add_argument("--point", action="store_true", help="load each band as sign-off does")
     parser.add_argument("--ideal-pins", action="store_true", help="make the bands' pin straps lossless")
     args = parser.parse_args()
-
-    own = {}
-    for item in args.own:
-        net, _, value = item.partition("=")
-        if net not in NETS or not value:
-            stop(f"--own {item} is not NET=PCT")
-        own[net] = float(value)
-    if set(own) != set(NETS):
-        stop("--own must give the own-load drop of VDD and of VSS")
 
     vias, bands, wires, placed = read_def(args.def_path)
     outline, pins = read_band_pins(args.band_lef)
     sources = read_sources(args.config)
     band_mw = read_band_power(args.band_report)
     band_amps = band_mw / 1000 / args.volts
+    own = read_own_drop(args.own_report, args.def_path)
+    print(f"ir_spread: the top's own load drops {own['VDD']:.3f}% on VDD and {own['VSS']:.3f}% on VSS "
+          f"({args.own_report})", flush=True)
     print(f"ir_spread: {len(bands)} bands at {band_mw:.1f} mW ({band_amps * 1000:.1f} mA) each, "
-          + ("at one node each" if args.point else "spread over their M6 pins")
+          + ("at the centre column of their pins" if args.point else "spread over their M6 pins")
           + (", lossless pins" if args.ideal_pins else ""), flush=True)
 
     failed = False
