@@ -15,6 +15,7 @@ include tools/flow.mk
 include tools/handoff.mk
 
 .PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-placed \
+        early-placed-band early-placed-top signoff-layout-band signoff-layout-top \
         check-withdrawn check-withdrawn-layout check-floorplan signoff-layout check-targets check-reset \
         check-scan check-scan-top check-bumps check-ir-spread check-flat-timing check-handoff flow pictures signoff clean
 
@@ -63,9 +64,11 @@ early-synth: synth
 	$(SIGNOFF) run signoff/scrx_top.toml --early build/synth/scrx_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/early_synth/scrx_top
 
-early-placed:
+early-placed: early-placed-band early-placed-top
+early-placed-band:
 	$(SIGNOFF) run signoff/scrx_band.toml --early $(BAND_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/early_placed/scrx_band
+early-placed-top:
 	$(SIGNOFF) run signoff/scrx_top.toml --early $(TOP_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/early_placed/scrx_top
 
@@ -81,8 +84,10 @@ check-withdrawn-layout:
 
 # Sign-off's layout and timing checks on each routed level; misses stand in signoff/pending
 SIGNOFF_LAYOUT = placement,macros,grid,routing,constrained,sdc,exceptions,slack
-signoff-layout:
+signoff-layout: signoff-layout-band signoff-layout-top
+signoff-layout-band:
 	$(SIGNOFF) run signoff/scrx_band.toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/layout/scrx_band
+signoff-layout-top:
 	$(SIGNOFF) run signoff/scrx_top.toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/layout/scrx_top
 
 # The project's own checks
