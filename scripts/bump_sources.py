@@ -12,6 +12,14 @@ END = "# Supply bumps: end"
 NETS = ("VDD", "VSS")
 
 
+def bump_settings(path):
+    """Return the bump pitch and pad size of the top's flow settings."""
+    settings = dict(re.findall(r"^export\s+(BUMP_\w+)\s*=\s*(\S+)", path.read_text(), re.M))
+    if "BUMP_PITCH" not in settings or "BUMP_PAD" not in settings:
+        stop(f"{path} sets no BUMP_PITCH or BUMP_PAD")
+    return float(settings["BUMP_PITCH"]), float(settings["BUMP_PAD"])
+
+
 def stop(text):
     print(f"bump_sources: FAIL {text}", flush=True)
     sys.exit(1)
@@ -101,12 +109,17 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed top DEF")
     parser.add_argument("--config", type=Path, default=ROOT / "signoff" / "scrx_top.toml")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--pitch", type=float, default=21.6, help="bump pitch in um, both ways")
-    parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
+    parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "scrx_top" / "config.mk",
+                        help="the top's flow settings, for the bump pitch and pad")
+    parser.add_argument("--pitch", type=float, help="bump pitch in um, both ways (default: the settings')")
+    parser.add_argument("--pad", type=float, help="bump pad size in um (default: the settings')")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of feed points along a strap in um")
     parser.add_argument("--write", action="store_true", help="rewrite the block in the configuration")
     args = parser.parse_args()
 
+    pitch, pad = bump_settings(args.settings)
+    args.pitch = args.pitch or pitch
+    args.pad = args.pad or pad
     print(f"bump_sources: reading {args.def_path}", flush=True)
     die, straps = read_straps(args.def_path, args.layer)
     for net in NETS:

@@ -29,6 +29,10 @@ export STRAP_M5_OFFSET = 0.3
 export STRAP_M7_PITCH = 10.8
 export STRAP_M7_OFFSET = 2.0
 export STRAP_MESH_PITCH = 7.2
+# the package's supply bumps: a centred array of 16 um pads at 21.6 um, VDD and
+# VSS alternating as on a chess board (scripts/bump_sources.py reads these too)
+export BUMP_PITCH = 21.6
+export BUMP_PAD = 16
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scrx_top/pdn_end.tcl
 # no supply via nearer a macro's signal pin than this (flow/strap_check.tcl)
 export STRAP_PIN_CLEARANCE = 0.3

@@ -17,6 +17,18 @@ foreach inst [macros_of_master scrx_band] {
   }
 }
 
+# Put a VSS strap of M9 under the centre of each bump column, so that every VSS
+# pad holds three VSS straps and every VDD pad two VDD straps. The top's VSS
+# drop is the larger, because the strip's SRAMs stand far from the VSS bumps.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr { ([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron]) }]
+set core_left [expr { ([$core xMin] - [$die xMin]) / double([$block getDbUnitsPerMicron]) }]
+set columns [expr { int(floor(($die_width - $::env(BUMP_PAD)) / $::env(BUMP_PITCH))) + 1 }]
+set first_column [expr { ($die_width - ($columns - 1) * $::env(BUMP_PITCH)) / 2 }]
+set mesh_offset [expr { fmod($first_column - $core_left, $::env(STRAP_MESH_PITCH)) }]
+puts [format "Top grid: M9 offset %.3f um for bump columns from %.3f um" $mesh_offset $first_column]
+
 # rails and straps in the strip and channels, M7 to M9 over the whole die
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +37,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRA
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_M5_PITCH) -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(STRAP_MESH_PITCH) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(STRAP_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(STRAP_MESH_PITCH) -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
