@@ -92,8 +92,10 @@ proc pin_edge_span { inst } {
 }
 
 # The x spans in um of the core's upright M5 straps of both supplies between
-# two x values: from the core's left edge at the offset, one pitch apart, the
-# VSS strap beside the VDD strap at the given spacing.
+# two x values, one pitch apart from the core's left edge at the offset, the
+# second strap beside the first at the given spacing. The generator centres the
+# first strap at the offset, so these spans lie half a width east of the straps;
+# flow/strap_check.tcl judges the grid as built.
 proc m5_strap_spans { core_left offset pitch width spacing x_low x_high } {
   set spans {}
   set first [expr { int(floor(($x_low - $core_left - $offset) / $pitch)) - 1 }]
