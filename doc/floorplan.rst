@@ -102,23 +102,24 @@ Size
 
 Utilization is measured on the routed band as standard cells, taps and macros over the core, and the band is sized
 so that it ends at 62%. The routed cell area runs above the synthesized area once scan, the clock tree, timing repair
-and the hold buffers of both corners are in. On the band it came out at 1.133 times the synthesized area, so the
-core is sized from the synthesized area *A* times 1.13:
+and the hold buffers of both corners are in. The routed band of run r3 held 17,128 um2 of cells and taps from
+15,088 um2 synthesized, 1.1352 times, so the core is sized from the synthesized area *A* with that growth:
 
 .. math::
 
-   A_\mathrm{core} = \frac{1.13\,A + A_\mathrm{macro}}{0.62}
+   A_\mathrm{core} = \frac{1.1352\,A + A_\mathrm{macro}}{0.62}
 
 The ten macros take 3,290 um2 (four ``fakeregfile_128x64`` of 8.36 by 33.6 um and six ``fakeram7_128x64`` of 16.72 by
-21.6 um). The band at ``LANES = 2`` has 109,569 cells of 15,088 um2, which gives a core of 32,806 um2.
+21.6 um). The band at ``LANES = 2`` has 109,569 cells of 15,088 um2, which gives a core of 32,933 um2.
 
 The shape follows from the top. The top's outline must be near 1.6:1, and it holds two bands across and two up, one
 channel each way, a south strip and outer margins. With the band core *W* by *H*, the die of the top is
 2 *W* + 25.9 um wide and 2 *H* + 63.2 um high, so *W* follows from
-2 *W* :sup:`2` + (25.9 - 1.6 x 63.2) *W* - 3.2 *A*\ :sub:`core` = 0. For 32,806 um2 that is a core of 248.8 by 133.9 um
-after rounding up to the grids (0.432 um across, a common step of sites and M5 tracks, and 2.16 um up, a common step
-of rows and M4 tracks), and a die of 251.0 by 137.2 um. The rounding up of the height adds about 1.5% to the core, so
-the routed band ends slightly under 62%. ``flow/floorplan.py`` repeats this for each new netlist and
+2 *W* :sup:`2` + (25.9 - 1.6 x 63.2) *W* - 3.2 *A*\ :sub:`core` = 0, which gives 249.1 um. The height then takes the
+nearest step of 2.16 um (a common step of rows and M4 tracks), 131.76 um, and the width the steps of 0.432 um (a common
+step of sites and M5 tracks) that hold the area, 250.128 um. The core exceeds its area by 0.07%, and the die is 252.288
+by 135.0 um, 34,059 um2 against the outline goal of 34,100 um2. Rounding both sides up, as the first floorplans did,
+added 1.6% to the core and left the routed band at 61.3%. ``flow/floorplan.py`` repeats this for each new netlist and
 prints the figures.
 
 The core stands 1.08 um inside the die on the west, east and south sides and 2.16 um on the north, so that the
@@ -186,6 +187,17 @@ the macro's pin strip, its jog on M4 touched the stripe, and 3 to 14 violations 
 shorts that stopped extraction. ``flow/pin_access.tcl`` keeps M5 off each SRAM's pin strip (0.12 um) during
 detailed routing, so every pin is reached along M4 from outside the macro, and ``flow/pin_access_end.tcl`` removes
 the obstructions again.
+
+The M5 straps of the band's grid cross every SRAM and reach its M4 supply stripes through V4 vias. A strap that
+crosses the pin edge drops those vias at the ends of the stripes, next to the router's M4 wires at the pins: in run
+r3 the VSS strap at x 17.772 um stood 37 nm from the wires at the pin edge of the three lane 0 context banks at
+17.832 um (M4.S.2 needs 40 nm), in every copy of the band. Each macro is therefore moved from its place, one M4 track
+at a time away from its pin side's neighbours, until its signal pin edge stands 0.3 um (``STRAP_PIN_CLEARANCE``)
+from every M5 strap. The pin edge is found from the macro's pins and the straps from the grid's offset, pitch, width
+and spacing. The lane 0 context banks move 8 tracks (0.384 um) east, and the other macros already stand clear.
+``flow/strap_check.tcl`` then reads the grid as built, at both levels, and stops the flow if any supply via's M4
+landing lies within that clearance of a macro's signal pin. On the r3 band it finds 168 such vias, 84 of them at
+37 nm.
 
 The script finds the SRAMs by master name and the lane of each context bank by the number in its instance name that
 takes two values over the six banks (``g_lane[0]`` and ``g_lane[1]``), so a renamed hierarchy still places. It stops
