@@ -17,6 +17,11 @@ BANDS = 4
 QUEUE_DEPTH = 2
 LOOP_STAGES = 7
 UPDATE_STAGE = 5
+CONFIG_ADDRESS = 0x008
+
+# A request reaches the loop's access slot 4 cycles after the clk synchronizer takes it: 2 in the synchronizer,
+# 1 for the clk side of the slave and 1 for the register sequencer
+ACCESS_SLOT_CYCLES = 4
 
 
 def signed(value, width):
@@ -100,6 +105,9 @@ class ScrxTop:
         self.power_memory = [0] * 128
         self.cycle = 0
 
+        # register writes on their way through the clock crossing, oldest first
+        self.requests = []
+
         # report-to-table latency of every update, and reports lost to a full queue
         self.loop_latencies = []
         self.dropped_reports = 0
@@ -118,6 +126,7 @@ class ScrxTop:
     def step(self, inputs):
         clk_rst_n = self.reset_stage2
         band_outputs = [band.outputs() for band in self.bands]
+        report_waiting = any(self.queues)
 
         # band inputs come from the top's registers
         for number, band in enumerate(self.bands):
@@ -139,6 +148,7 @@ class ScrxTop:
         self._step_spine(inputs, band_outputs, clk_rst_n)
         self._step_loop(band_outputs, clk_rst_n)
         self._step_init(clk_rst_n)
+        self._step_requests(report_waiting, clk_rst_n)
 
         self.band_rst_n = clk_rst_n
         self.reset_stage2 = self.reset_stage1
@@ -180,6 +190,16 @@ class ScrxTop:
             self.init_busy = 0 if last else 1
             self.init_done = 1 if last else 0
             self.init_address = (self.init_address + 1) & 127
+
+    def _step_requests(self, report_waiting, clk_rst_n):
+        # The access takes its slot in the first cycle from ACCESS_SLOT_CYCLES on in which no report waits, and the
+        # register and cfg_valid change at the end of that cycle.
+        if not clk_rst_n:
+            self.requests = []
+            return
+        if self.requests and self.cycle - self.requests[0][2] >= ACCESS_SLOT_CYCLES and not report_waiting:
+            address, data, _ = self.requests.pop(0)
+            self.write(address, data)
 
     def _step_loop(self, band_outputs, clk_rst_n):
         stages = self.stages
@@ -243,6 +263,14 @@ class ScrxTop:
         else:
             self.stages = [taken] + stages[:-1]
         self.frq_valid = frq_valid
+
+    # a CONFIG write in clk cycles
+
+    def request(self, address, data):
+        """A CONFIG write whose request the clk synchronizer takes at the edge that ends this cycle."""
+        if address != CONFIG_ADDRESS:
+            raise ValueError("only CONFIG writes are modelled through the clock crossing")
+        self.requests.append((address, data, self.cycle))
 
     # APB at transaction level, between two clk edges
 
