@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import pathlib
 import sys
 import tomllib
@@ -55,6 +56,19 @@ ACCESS_OUTCOMES = {"okay": 0, "slverr": 1, "either": 2, "abort": 3}
 COMPARE_NONE = 0
 COMPARE_MASKED = 1
 COMPARE_NEAR = 2
+COMPARE_TIMED = 3
+
+# The top bench's clocks, from which a timed write's access phase is placed on a clk edge. clk rises half a period
+# into each cycle, and pclk's phase keeps its edges clear of clk's. The meta file carries both, and the bench
+# refuses vectors made for other clocks.
+BENCH_PERIOD_NS = 0.7407
+PCLK_HALF_PS = 5000
+META_CLK_PERIOD = 5
+META_PCLK_PHASE = 6
+
+# From the cycle in which a CONFIG write takes its slot, cfg_valid stands at the bands one cycle later, and the
+# bands' configuration registers hold the fields two cycles after that
+CONFIG_TO_BAND_REGISTER = 3
 
 # Register addresses and the address step of indexed registers
 REGISTERS = {
@@ -255,6 +269,51 @@ def access_word(cycle, kind, address, data, outcome, compare, expected, mask):
     return word
 
 
+def bench_clocks(period_ns):
+    """The clk period and the pclk phase in ps, as the top bench derives them from +period_ns."""
+    high = math.floor(period_ns * 500.0 + 0.5)
+    period = 2 * high
+    step = math.gcd(period, PCLK_HALF_PS)
+    best, best_distance = 0, 0
+    for phase in range(step):
+        rise = (phase + step - high % step) % step
+        distance = min(rise, step - rise, phase, step - phase)
+        if distance > best_distance:
+            best, best_distance = phase, distance
+    return period, best
+
+
+def synchronizer_cycle(start, period, phase):
+    """The cycle whose closing clk edge first follows the access phase of a transfer that starts in cycle start.
+
+    The bench raises psel at the first falling pclk edge after the cycle begins, and the access phase starts at the
+    rising pclk edge after that."""
+    wake = start * period
+    setup = phase + 2 * PCLK_HALF_PS * max(1, (wake - phase) // (2 * PCLK_HALF_PS) + 1)
+    access = setup + PCLK_HALF_PS
+    return (access - period // 2) // period + 1
+
+
+def burst_starts(band):
+    return [int(schedule.stage_valid[-1] and schedule.stage_first[-1]) for schedule in band.schedules]
+
+
+def config_note(number, landing, starts, tags):
+    """Where a CONFIG write meets each lane's bursts: landing is the first cycle in which the band's
+    configuration register holds the new fields."""
+    parts = []
+    for lane, cycles in enumerate(starts):
+        before = [cycle for cycle in cycles if cycle <= landing]
+        after = [cycle for cycle in cycles if cycle > landing]
+        if not after:
+            continue
+        text = "lane {} takes it from the burst at {} (tag {})".format(lane, after[0], tags[lane][after[0]])
+        if before and landing - before[-1] < 20:
+            text += ", after the one at {}".format(before[-1])
+        parts.append(text)
+    return "config write {} in the bands' register from cycle {}: {}".format(number, landing, "; ".join(parts))
+
+
 def top_run(run):
     from scrx_model.top import ScrxTop
     import stimulus
@@ -270,17 +329,27 @@ def top_run(run):
     traffic_start = min(cycle for cycle, word in enumerate(inputs) if word["smp0_valid"])
     traffic_end = max(cycle for cycle, word in enumerate(inputs) if word["smp0_valid"])
 
-    # Apply the writes that the model takes and sample the registers that reads check
+    # Apply the writes that the model takes and sample the registers that reads check. A timed CONFIG write starts
+    # in its own cycle, after the transfer before it has surely ended, and the model takes it where the RTL lands it.
+    period, phase = bench_clocks(BENCH_PERIOD_NS)
     writes = {}
+    requests = {}
     samples = {}
     earliest_end = 0
     latest_end = 0
     for index, (cycle, kind, register, entry, data, outcome, check) in enumerate(transfers):
         address = register_address(register, entry)
+        if check == "timed":
+            if kind != "write" or register != "config" or outcome != "okay":
+                raise ValueError("{}: transfer {} is timed, which only a CONFIG write can be".format(name, index))
+            if latest_end >= cycle:
+                raise ValueError("{}: timed write {} may start after its cycle {}".format(name, index, cycle))
         earliest_start = max(cycle, earliest_end)
         earliest_end = earliest_start + SHORTEST_TRANSFER_CYCLES
         latest_end = max(cycle, latest_end) + TRANSFER_CYCLES
-        if kind == "write" and outcome == "okay":
+        if check == "timed":
+            requests.setdefault(synchronizer_cycle(cycle, period, phase), []).append((address, data))
+        elif kind == "write" and outcome == "okay":
             before = latest_end <= traffic_start + SAMPLES_PER_HALF // 2
             after = earliest_start >= traffic_end + DRAIN_CYCLES
             if not before and not after:
@@ -298,8 +367,20 @@ def top_run(run):
     seen = {}
     symbol_cycles = []
     symbols = [0] * BANDS
+    lanes = len(model.bands[0].schedules)
+    starts = [[] for _ in range(lanes)]
+    tags = [{} for _ in range(lanes)]
+    counts = [0] * lanes
+    landings = []
     for cycle, word in enumerate(inputs):
         outputs = model.outputs()
+        if not model.bands[0].band_rst_n:
+            counts = [0] * lanes
+        for lane, start in enumerate(burst_starts(model.bands[0])):
+            if start and model.bands[0].band_rst_n:
+                tags[lane][cycle] = counts[lane] % 2
+                counts[lane] += 1
+                starts[lane].append(cycle)
         defined = int(cycle >= check_from)
         valids = [defined & outputs["sym{}_valid".format(band)] for band in range(BANDS)]
         words.append(top_expect_word(outputs, defined, [int(cycle >= data_from)] * BANDS))
@@ -312,7 +393,12 @@ def top_run(run):
         for address, data in writes.get(cycle, []):
             if model.write(address, data):
                 raise ValueError("{}: the model refuses the write to {:03x} at cycle {}".format(name, address, cycle))
+        for address, data in requests.get(cycle, []):
+            model.request(address, data)
+        waiting = len(model.requests)
         model.step(word)
+        if len(model.requests) < waiting:
+            landings.append(cycle + CONFIG_TO_BAND_REGISTER)
     write_hex(VECTORS / "top_{}_expect.hex".format(name), words, 39)
 
     # Describe each transfer with its outcome by rule
@@ -335,14 +421,26 @@ def top_run(run):
             expected = round(offset_hz / SYMBOL_RATE * INCREMENT_UNITS)
             compare, mask = COMPARE_NEAR, round(abs(expected) * float(check.split(":")[1].rstrip("%")) / 100)
             notes.append("remote {} ends at {} against {} from its offset".format(remote, model.increment(remote), expected))
+        elif check == "timed":
+            compare = COMPARE_TIMED
         address = register_address(register, entry)
         written = data if kind == "write" else 0
         accesses.append(access_word(cycle, kind, address, written, outcome, compare, expected, mask))
     if accesses:
         write_hex(VECTORS / "top_{}_apb.hex".format(name), accesses, 34)
 
+    # Note where each timed write meets the bursts
+    timed = sum(len(pending) for pending in requests.values())
+    if len(landings) != timed:
+        raise ValueError("{}: {} of {} timed writes land within the run".format(name, len(landings), timed))
+    for number, landing in enumerate(landings):
+        notes.append(config_note(number, landing, starts, tags))
+
     # Note the report-to-table latencies of the model
     meta = [len(inputs), len(accesses), UNCHECKED, 0, 0]
+    if timed:
+        meta += [0] * (META_PCLK_PHASE - len(meta) + 1)
+        meta[META_CLK_PERIOD], meta[META_PCLK_PHASE] = period, phase
     if model.loop_latencies:
         latencies = model.loop_latencies
         notes.append("loop latency {} to {} cycles over {} updates".format(min(latencies), max(latencies), len(latencies)))

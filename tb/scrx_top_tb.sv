@@ -31,6 +31,8 @@ module scrx_top_tb;
   localparam int META_SYMBOLS = 2;
   localparam int META_WINDOW_START = 3;
   localparam int META_WINDOW_CYCLES = 4;
+  localparam int META_CLK_PERIOD = 5;
+  localparam int META_PCLK_PHASE = 6;
   localparam int META_ENTRIES = 8;
   localparam logic [31:0] UNCHECKED = 32'hffff_ffff;
 
@@ -44,6 +46,7 @@ module scrx_top_tb;
   localparam logic [1:0] COMPARE_NONE = 2'd0;
   localparam logic [1:0] COMPARE_MASKED = 2'd1;
   localparam logic [1:0] COMPARE_NEAR = 2'd2;
+  localparam logic [1:0] COMPARE_TIMED = 2'd3;
 
   logic [STIMULUS_BITS-1:0] stimulus [MAX_CYCLES];
   logic [EXPECT_BITS-1:0] expected [MAX_CYCLES];
@@ -404,6 +407,11 @@ module scrx_top_tb;
     wait (vectors_loaded);
     scramble_idle_bus();
     for (int index = 0; index < meta[META_ACCESSES]; index++) begin
+      // A timed write must start in its own cycle, because the model lands it by that cycle
+      if (accesses[index][71:70] == COMPARE_TIMED && cycle_now >= accesses[index][19:0]) begin
+        fail($sformatf("apb %0d is timed for cycle %0d, but the transfer before it ended in cycle %0d", index,
+                       accesses[index][19:0], cycle_now));
+      end
       wait (cycle_now >= accesses[index][19:0]);
       @(negedge pclk);
       transfer(index);
@@ -466,6 +474,11 @@ module scrx_top_tb;
     cycles = meta[META_CYCLES];
     if (cycles == 0 || cycles > MAX_CYCLES || meta[META_ACCESSES] > MAX_ACCESSES) begin
       $display("BENCH FAIL no vectors for run %s", test_name);
+      $finish(0);
+    end
+    if (meta[META_CLK_PERIOD] != 0 && (meta[META_CLK_PERIOD] != high_ps + low_ps || meta[META_PCLK_PHASE] != pclk_phase_ps)) begin
+      $display("BENCH FAIL run %s has vectors for a %0d ps clk with pclk at %0d ps, not %0d ps and %0d ps", test_name,
+               meta[META_CLK_PERIOD], meta[META_PCLK_PHASE], high_ps + low_ps, pclk_phase_ps);
       $finish(0);
     end
     $display("run %s: %0d cycles at %0d ps, %0d APB transfers, pclk phase %0d ps", test_name, cycles, high_ps + low_ps,
