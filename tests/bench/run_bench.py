@@ -64,12 +64,21 @@ def bench_files(bench, extra):
     return [str(ROOT / name) for name in names] + [str(pathlib.Path(name).resolve()) for name in extra]
 
 
+def extra_runs(bench):
+    """Runs that sign-off's configuration adds to the design description's, as further benches of the same top."""
+    configuration = ROOT / "signoff" / "{}.toml".format(BENCHES[bench]["design"])
+    if not configuration.exists():
+        return []
+    extras = tomllib.loads(configuration.read_text()).get("extra_bench", [])
+    return [plusargs for extra in extras if extra.get("top") == BENCHES[bench]["top"] for plusargs in extra["plusargs"]]
+
+
 def run_names(bench):
     cases = tomllib.loads((ROOT / "tests" / "cases" / "{}.toml".format(bench)).read_text())
     names = ["+test={}".format(run["name"]) for run in cases["run"]]
     description = design_description(bench)
     if description is not None and description.get("bench"):
-        listed = description["bench"]["plusargs"]
+        listed = description["bench"]["plusargs"] + extra_runs(bench)
         if listed != names:
             print("note: designs/{}.json lists {}, the cases {}".format(BENCHES[bench]["design"], listed, names))
     return names
@@ -186,6 +195,16 @@ def short_preset(lines):
     return lines
 
 
+def timed_too_early(lines):
+    """Move the second timed write to the cycle of the transfer before it, which is still running then."""
+    timed = [index for index, line in enumerate(lines) if int(line, 16) >> 70 & 3 == 3]
+    if len(timed) < 2:
+        raise SystemExit("self-test: fewer than two timed writes in the top config_traffic vectors")
+    index = timed[1]
+    mask = (1 << 20) - 1
+    return index, (int(lines[index], 16) ^ int(lines[index - 1], 16)) & mask
+
+
 def shorten(path, damage):
     """Rewrite a vector file with damage(lines), and return the original text."""
     original = path.read_text()
@@ -195,21 +214,24 @@ def shorten(path, damage):
 
 def self_test(binaries):
     """Each bench must fail once its expected vectors or its stimulus are damaged."""
-    cases = [("band", "workload", "expect", lambda path: corrupt(path, first_symbol)),
-             ("top", "registers", "apb", lambda path: corrupt(path, first_checked_read)),
-             ("top", "workload", "input", lambda path: shorten(path, short_preset))]
+    cases = [("band", "workload", "expect", lambda path: corrupt(path, first_symbol), ""),
+             ("top", "registers", "apb", lambda path: corrupt(path, first_checked_read), ""),
+             ("top", "workload", "input", lambda path: shorten(path, short_preset), ""),
+             ("top", "config_traffic", "apb", lambda path: corrupt(path, timed_too_early), ""),
+             ("top", "config_traffic", "meta", lambda path: path.read_text(), " +period_ns=0.75")]
     results = []
-    for bench, name, kind, damage in cases:
+    for bench, name, kind, damage, plusargs in cases:
         if bench not in binaries:
             continue
         path = VECTORS / "{}_{}_{}.hex".format(bench, name, kind)
         original = damage(path)
         try:
-            result = run(bench, binaries[bench], "+test=" + name, 0)
+            result = run(bench, binaries[bench], "+test=" + name + plusargs, 0)
         finally:
             path.write_text(original)
         caught = not result[2]
-        print("{} self-test {} {}: a damaged {} file is {}".format("pass" if caught else "FAIL", bench, name, kind, "caught" if caught else "missed"), flush=True)
+        what = "a damaged {} file".format(kind) if not plusargs else "a run with{}".format(plusargs)
+        print("{} self-test {} {}: {} is {}".format("pass" if caught else "FAIL", bench, name, what, "caught" if caught else "missed"), flush=True)
         for line in result[5]:
             print("    " + line)
         results.append((bench, "self-test " + name, caught, result[3], [], []))
