@@ -153,4 +153,60 @@ from its place in that order.
    * - write ``POWER_SUM[e]``
      - Clears sum and count. Reports taken after the write are counted from zero, and no report is lost.
    * - write ``CONFIG``
-     - Each band loads the new fields in one cycle, and they take effect for bursts that start after that.
+     - All four bands take the new fields in one cycle, and each lane uses them from a later burst on. The next
+       section gives both cycles.
+
+When a CONFIG write takes effect
+--------------------------------
+
+A ``CONFIG`` write reaches the bands a fixed number of ``clk`` edges after the slave takes its request, plus one
+edge for every cycle in which reports hold the access back. The slave takes the request at the rising ``pclk`` edge
+that starts the access phase, provided that the transfer before it ended at least two ``pclk`` cycles earlier, so
+that its acknowledge has fallen. Count ``clk`` edges from the first rising ``clk`` edge after that ``pclk`` edge
+(edge 1), and call the cycle that follows edge ``k`` cycle ``k``. Let ``d`` be the number of consecutive cycles, from
+cycle 4 on, in which a band's report waits for the loop. A report that a band sends in cycle ``t`` waits from cycle
+``t + 1`` until the loop takes it, one report a cycle in band order. ``d`` is 0 when no report waits, and at most 4,
+because each band reports at most once every 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - the request passes the two-stage synchronizer into ``clk``
+   * - 3
+     - the ``clk`` side of the slave takes the request
+   * - 4
+     - the register sequencer asks the loop for a slot, which it gets in the first cycle from cycle 4 on in which
+       no report waits
+   * - 5 + d
+     - ``CONFIG`` holds the new fields, and ``cfg_valid`` stands at all four bands for cycle 5 + d
+   * - 6 + d
+     - each band's port register takes them
+   * - 7 + d
+     - each band's configuration register takes them, and holds them from cycle 7 + d on
+
+A lane copies the band's configuration register in the cycle before each ``burst_start`` and keeps the copy for
+the whole burst. Which burst of a lane first runs with the new fields therefore depends only on where cycle 7 + d
+falls against that lane's ``burst_start`` cycles, which the band interface gives for every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Cycle 7 + d, against a ``burst_start`` in cycle ``b``
+     - Fields of that burst
+   * - ``b - 1`` or earlier
+     - new
+   * - ``b`` (the ``burst_start`` cycle itself) or later
+     - old, and the lane's next burst, 20 cycles later, takes the new ones
+
+A write applies to a burst exactly when its ``burst_start`` is in cycle 8 + d or later. The write that lands in the
+cycle just before a ``burst_start`` therefore still reaches that burst, and one that lands in the ``burst_start``
+cycle itself reaches only the next one. All four bands take the write in the same cycle.
+
+The counts hold for the RTL in simulation, where the synchronizer takes a request at the first ``clk`` edge after it
+changes. In silicon a request that changes close to that edge can be taken one edge later, and every event above
+then moves one cycle later.
