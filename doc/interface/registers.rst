@@ -161,9 +161,10 @@ When a CONFIG write takes effect
 
 A ``CONFIG`` write reaches the bands a fixed number of ``clk`` edges after the slave takes its request, plus one
 edge for every cycle in which reports hold the access back. The slave takes the request at the rising ``pclk`` edge
-that starts the access phase, provided that the transfer before it ended at least two ``pclk`` cycles earlier, so
-that its acknowledge has fallen. Count ``clk`` edges from the first rising ``clk`` edge after that ``pclk`` edge
-(edge 1), and call the cycle that follows edge ``k`` cycle ``k``. Let ``d`` be the number of consecutive cycles, from
+that starts the access phase. When the transfer before it ended less than two ``pclk`` cycles earlier, the slave
+takes it at the second rising ``pclk`` edge after that end instead, once the acknowledge of that transfer has fallen.
+Count ``clk`` edges from the first rising ``clk`` edge after the ``pclk`` edge that takes the request (edge 1), and
+call the cycle that follows edge ``k`` cycle ``k``. Let ``d`` be the number of consecutive cycles, from
 cycle 4 on, in which a band's report waits for the loop. A report that a band sends in cycle ``t`` waits from cycle
 ``t + 1`` until the loop takes it, one report a cycle in band order. ``d`` is 0 when no report waits, and at most 4,
 because each band reports at most once every 10 cycles.
