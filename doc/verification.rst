@@ -139,11 +139,19 @@ Checks
    * - loop latency
      - the model's report-to-table latency of every update, printed by the vector writer, which flags any update over
        12 cycles
+   * - timed writes
+     - a timed ``CONFIG`` write starts in the cycle that its vectors give, and a run with timed writes has vectors made
+       for the bench's own ``clk`` period and ``pclk`` phase
 
 An APB write changes the model at the latest cycle at which it can land, and a write that the model must follow
-exactly has to land before the first report of its run or after the last one has drained. The vector writer refuses a
-case that breaks either rule. The RTL's own assertions check the 6-cycle context fetch, one user per SRAM port, the
-corner-turn bank rules and the 12-cycle report path in every run.
+exactly has to land before the first report of its run or after the last one has drained. A timed ``CONFIG`` write is
+the exception. It starts in its own cycle, after the transfer before it has surely ended, and the vector writer places
+its access phase on the bench's ``pclk`` and ``clk`` edges. The model then takes the request at the first ``clk`` edge
+after the access phase and lands it in the cycle that the interface specification gives (Registers, When a CONFIG
+write takes effect), held back by the reports that wait in its own loop. For each timed write the vector writer prints
+the cycle in which the bands' configuration registers take it and the bursts of each lane before and after it. The
+vector writer refuses a case that breaks any of these rules. The RTL's own assertions check the 6-cycle context fetch,
+one user per SRAM port, the corner-turn bank rules and the 12-cycle report path in every run.
 
 The ``pclk`` phase is chosen so that no ``pclk`` edge meets a ``clk`` edge. At the stated period ``clk`` runs at
 740 ps, and every ``pclk`` edge falls 5 ps from the nearest ``clk`` edge.
@@ -256,9 +264,20 @@ Top runs
        with its complement and read again, so that every bit of the map is seen at 0 and at 1; after traffic, the
        error power of one subcarrier of each lane of each band, and one error power cleared
      -
+   * - ``config_traffic``
+     - fifteen timed ``CONFIG`` writes during traffic, which the bands' configuration registers take in the cycle
+       before a ``burst_start`` of either lane (that burst runs with the new fields), in the ``burst_start`` cycle
+       itself (only the next burst does), between bursts, and after reports have held the access back for 1 to 4
+       cycles; each write changes the LMS step and both CPR gains, one sets the unused bits, and ``CONFIG`` is read
+       back at the end
+     -
 
 The three offset runs use a clean channel (40 dB SNR, no rotation, echo, skew or linewidth), because the lane's
 loops need more than a few hundred bursts to lock on the nominal channel.
+
+``config_traffic`` is the thirteenth top run. The design description holds the other twelve, the most that
+sign-off's bench check allows, so the sign-off configuration of the top lists ``config_traffic`` as a further bench of
+the same top (see Sign-off).
 
 Results
 -------
@@ -276,7 +295,7 @@ Results
      - 10 of 10
      - ``symbols_per_20_cycles`` 16.00, and the runs take 0.5 s together
    * - ``scrx_top``
-     - 12 of 12
+     - 13 of 13
      - ``symbols_per_20_cycles`` 16.00, and the runs take 5 s together
 
 Every run of both benches also passes from random starts (``--random-start 3``).
@@ -290,7 +309,11 @@ settles the increment at 39,233 against 37,283.
 Each bench was seen to fail on a bad input. ``run_bench.py --self-test`` flips one bit of an expected symbol in the
 band's ``workload`` run and of an expected read in the top's ``registers`` run, and both runs then fail. It also
 ends the first ``presetn`` pulse of the top's ``workload`` after 20 ``clk`` cycles, and the run then fails with
-``presetn was low for 1 pclk edges, fewer than 3``. The checks
+``presetn was low for 1 pclk edges, fewer than 3``. It moves the second timed write of ``config_traffic`` into the
+cycle of the transfer before it, and the run fails with ``apb 1 is timed for cycle 800, but the transfer before it
+ended in cycle 878``, and it runs ``config_traffic`` at a 0.75 ns period, which fails because its vectors were made
+for 740 ps. ``config_traffic`` itself was seen to fail when a copy of the model outside the repository landed every
+timed write one cycle early (613 cycles differ from the model) and one cycle late (156 cycles differ). The checks
 added for the sign-off mutants were each seen to fail on the mutant that they answer (see below).
 
 Sign-off
@@ -308,6 +331,12 @@ are written:
 and likewise with ``signoff/scrx_top.toml``. The bench check passes at both levels with the same figures as above.
 The mutant check takes about 7 minutes for the band and 16 for the top on four cores, the others less than a minute.
 
+The top's configuration adds ``config_traffic`` as a further bench of ``scrx_top``, because the design description
+already lists twelve runs. Sign-off runs that bench for coverage and mutants and for the passing run that the mutant
+check needs with no mutant on, but its bench check runs only the twelve runs of the description, and a release run
+leaves the further bench out. At a release the top's control mutants therefore fall back to 17 of 20, which sign-off
+prints as the figure by the design's own bench alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 22 22 20 20
@@ -324,12 +353,18 @@ The mutant check takes about 7 minutes for the band and 16 for the top on four c
      - 100% (312 of 312)
    * - ``scrx_top``
      - 30 of 30
-     - 17 of 20
+     - 19 of 20
      - 99.4% (1,324 of 1,332)
      - 99.1% (527 of 532)
 
-The figures come from the whole sign-off runs of the record r2 (the top's coverage from a coverage run on the same
-files), with the coverage exclusions of each level's sign-off configuration. Mutants proved equivalent are replaced in the draw and are not counted.
+The band's mutant figures come from the whole sign-off run of the record r2. The top's come from sign-off's run of
+the mutants check on the top at commit ``d14fcd9`` (16 minutes on four cores). The coverage of both levels comes from
+sign-off's runs of the lock, design, bench and coverage checks on the same commit, the top's with ``config_traffic``,
+and both use the coverage exclusions of each level's sign-off configuration. Mutants proved equivalent are replaced
+in the draw and are not counted.
+
+The same draw left three control survivors on the top at the commit before (``a6e94f3``, 30 of 30 and 17 of 20 in
+18 minutes). ``config_traffic`` catches two of them, and the third is traced below.
 
 Answered survivors
 ~~~~~~~~~~~~~~~~~~
@@ -354,6 +389,13 @@ Each survivor of the first draws was traced to a function that no run exercised,
      - ``registers`` reads the error power of one subcarrier of each lane of each band.
    * - a remote bit stuck in the loop's compare for the state 5 items ahead
      - ``tail`` delays two bands by 4 and 5 cycles and shares one remote with band 0 for each.
+   * - the lane's copy of the configuration in band 3 loading in every cycle but the one before ``burst_start``
+     - ``config_traffic`` lands writes in the cycle before a ``burst_start`` of lane 0. The mutant runs that burst
+       with the old fields, and the next round's symbols of its subcarrier differ from cycle 1,326.
+   * - the LMS step of one burst set loaded at every burst of a lane in band 1
+     - ``config_traffic`` changes the step between a burst of set 1 and the next burst of the lane, which belongs to
+       set 0 and starts while the first one still updates its taps. The mutant steps those taps with the new value,
+       and band 1's symbols differ from cycle 1,097.
 
 Survivors left
 ~~~~~~~~~~~~~~
@@ -371,18 +413,41 @@ Survivors left
    * - ``scrx_band``: the burst scheduler's ``half`` register of lane 1 inverted on its hold path
      - The register then toggles in every cycle between two starts. A lane reads it every 20 cycles from its start,
        an even distance, so it always reads the loaded value. No input can move a fetch to an odd distance.
-   * - ``scrx_top``: the lane's copy of the configuration in band 3 loads in every cycle but the burst's
-     - The copy then differs only when the band's configuration register changes in the very cycle before a
-       ``burst_start``. The top changes it only through a ``CONFIG`` write, whose landing cycle the model does not
-       predict, so no top run places one there. The band bench catches the same change with loads 3 and 2 cycles
-       before a burst (``edges``).
-   * - ``scrx_top``: the LMS step of one burst set loaded at every burst of a lane in band 1
-     - The other set's step is then overwritten with the same value, because the configuration does not change
-       during traffic in any top run, for the reason above. The band bench changes the configuration between
-       bursts (``config``, ``edges``).
-   * - ``scrx_top``: the polarization select of the tap step in one lane of band 0 inverted
-     - The Y taps then take their step one cycle early and the X taps one cycle late. No top run showed a
-       difference at the pins, and it was not traced further. Sign-off found no proof of equivalence either.
+   * - ``scrx_top``: the polarization select of the tap step inverted for one tap part of lane 0 in band 0
+     - Unobservable at the ports. The part takes its step one cycle late with the same inputs, and the difference
+       dies in the next cycle, before the context is written (below).
+
+The survivor of the top lies in ``eq_update``. The mutant inverts ``token[2].pol`` in the condition that selects
+the polarization of one 16-bit part of ``stepped_taps``, the X part of term 1 (bits 47 to 32), in lane 0 of band 0.
+That part then takes its step in the cycle in which stage 2 of the update holds the Y token of symbol 7, and not in
+the cycle before, which holds the X token of symbol 7. Tracing it in the RTL gives the following, with ages counted
+from the lane's ``burst_start``:
+
+- The lane issues a burst's 16 filter tokens in consecutive cycles, X and Y of each symbol in turn, at ages 2 to 17.
+  Every stage from there to the update is a fixed delay, so stage 2 of the update holds the X token of symbol 7 at
+  age 28 and its Y token at age 29.
+- ``accumulator[0]`` is written only when stage 1 holds an X token. At age 28 stage 1 holds the Y token of symbol 7
+  and at age 29 no token, because the lane's next burst starts at age 20 or later and its tokens follow 20 cycles
+  or more behind.
+- ``shift`` is loaded from ``step`` of the set of the token in stage 1, which is the same burst at ages 27 and 28,
+  and ``step`` of that set is loaded again only at the lane's burst after next, at age 40.
+- ``updated_taps`` loads a new burst's taps only in that burst's last X filter cycle, at age 36.
+- ``ctx_valid`` follows ``update_done``, which is the Y token of symbol 7, by one cycle, so the band stores the
+  context at age 30. The lane clock is on at least until then, because ``busy`` holds the gate open for 30 cycles
+  after each ``burst_start``.
+
+The step that the mutant applies at age 29 therefore equals the one that the design applied at age 28, and
+``updated_taps`` is the same again from age 30 on. The difference stands in that one part of ``updated_taps`` for the
+single cycle of age 29, which no output and no context write reads. A reset in the cycle of age 28 clears the token
+valids, so the mutant never takes the late step. The reset also clears ``ctx_valid``, and the lane's next burst
+overwrites ``updated_taps`` before its own context is written, so that difference never leaves the register either.
+
+A simulation confirms the trace. The original top and a copy with the mutant applied to its RTL (outside the
+repository) ran side by side on the vectors of all 13 top runs, from a start of zeros. ``updated_taps`` of that lane
+differed in 3,567 cycles, never in two cycles in a row and never while ``ctx_valid`` was high. The lane's
+accumulators, step, shift, symbols, reports and context writes, and every port of the top, were equal in every cycle.
+Sign-off's equivalence proof gives no answer for this mutant within its time limit, because the equivalence rests on
+the token order above, which holds only in states that the design reaches.
 
 Coverage gaps
 ~~~~~~~~~~~~~
@@ -418,5 +483,7 @@ Not covered
 -----------
 
 The benches do not check ``scan_out``, which is 0 until scan is inserted, and APB timing is checked by rule, not
-against the model cycle by cycle. A ``CONFIG``, ``LOOP``, ``MAP`` or ``INCREMENT`` write in mid-traffic is not run,
-because the model cannot place its effect on a cycle. The laser offset runs do not use the nominal channel.
+against the model cycle by cycle. A ``LOOP``, ``MAP`` or ``INCREMENT`` write in mid-traffic is not run, because the
+model places only ``CONFIG`` writes on a cycle. The bench leaves two ``pclk`` cycles between transfers, so no run
+shows a ``CONFIG`` write that the slave takes after the start of its access phase, and no timed write meets a ``clk``
+reset. The laser offset runs do not use the nominal channel.
