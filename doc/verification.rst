@@ -313,7 +313,7 @@ ends the first ``presetn`` pulse of the top's ``workload`` after 20 ``clk`` cycl
 cycle of the transfer before it, and the run fails with ``apb 1 is timed for cycle 800, but the transfer before it
 ended in cycle 878``, and it runs ``config_traffic`` at a 0.75 ns period, which fails because its vectors were made
 for 740 ps. ``config_traffic`` itself was seen to fail when a copy of the model outside the repository landed every
-timed write one cycle early (613 cycles differ from the model) and one cycle late (156 cycles differ). The checks
+timed write one cycle early (613 cycles differ from the model) and one cycle late (83 cycles differ). The checks
 added for the sign-off mutants were each seen to fail on the mutant that they answer (see below).
 
 Sign-off
@@ -358,7 +358,7 @@ prints as the figure by the design's own bench alone.
      - 99.1% (527 of 532)
 
 The band's mutant figures come from the whole sign-off run of the record r2. The top's come from sign-off's run of
-the mutants check on the top at commit ``d14fcd9`` (16 minutes on four cores). The coverage of both levels comes from
+the mutants check on the top at commit ``9912729`` (15 minutes on four cores). The coverage of both levels comes from
 sign-off's runs of the lock, design, bench and coverage checks on the same commit, the top's with ``config_traffic``,
 and both use the coverage exclusions of each level's sign-off configuration. Mutants proved equivalent are replaced
 in the draw and are not counted.
@@ -444,7 +444,7 @@ overwrites ``updated_taps`` before its own context is written, so that differenc
 
 A simulation confirms the trace. The original top and a copy with the mutant applied to its RTL (outside the
 repository) ran side by side on the vectors of all 13 top runs, from a start of zeros. ``updated_taps`` of that lane
-differed in 3,567 cycles, never in two cycles in a row and never while ``ctx_valid`` was high. The lane's
+differed in 3,568 cycles, never in two cycles in a row and never while ``ctx_valid`` was high. The lane's
 accumulators, step, shift, symbols, reports and context writes, and every port of the top, were equal in every cycle.
 Sign-off's equivalence proof gives no answer for this mutant within its time limit, because the equivalence rests on
 the token order above, which holds only in states that the design reaches.
