@@ -101,6 +101,7 @@ $(VIEWS)/scrx_band.lef: $(BAND_FINAL) $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/f
 	$(call copy_changed,$(BAND_RESULTS)/6_final.spef,$(VIEWS)/scrx_band.spef)
 	$(call copy_changed,$(BAND_SDC),$(VIEWS)/scrx_band.sdc)
 	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef
+	touch $(VIEWS)/scrx_band.lef
 
 $(FLOW_BUILD)/scrx_top/floorplan.mk: $(FLOW_ROOT)/flow/floorplan.py $(FLOW_BUILD)/scrx_band/floorplan.mk
 	python3 $< top --band $(FLOW_BUILD)/scrx_band/floorplan.json --out $(dir $@)
