@@ -14,19 +14,20 @@ LOGS = ROOT / "build" / "ci"
 # Each step is a make target with the steps that must pass first and the cores it
 # takes. Steps whose inputs are ready run side by side within the core budget. The
 # function checks stay in one line of steps, because each writes the bench vectors
-# again.
+# again. The top's early run on its synthesized netlist reads the band's timing
+# views once they exist, so it runs before the flow starts to write them.
 STEPS = [
     ("release", "derive the SRAM release", [], 1),
     ("vectors", "write the bench vectors from the reference model", ["release"], 1),
     ("synth", "synthesize both levels", ["release"], 4),
     ("unit", "unit tests against the reference model", ["vectors"], 1),
-    ("flow", "both levels through detailed routing at full size", ["synth"], 8),
+    ("early-synth", "early sign-off on each synthesized level", ["synth"], 4),
+    ("flow", "both levels through detailed routing at full size", ["early-synth"], 8),
     ("signoff-function", "sign-off lock, design and bench at both levels", ["unit"], 4),
     ("signoff-mutants", "sign-off mutants at both levels", ["signoff-function"], 8),
     ("equivalence", "prove each synthesized level equal to its RTL", ["synth"], 1),
     ("check-withdrawn", "no withdrawn SRAM shape in the release or a netlist", ["equivalence"], 1),
-    ("early-synth", "early sign-off on each synthesized level", ["check-withdrawn"], 4),
-    ("check-reset", "no unknown control output after reset, four-state", ["early-synth"], 1),
+    ("check-reset", "no unknown control output after reset, four-state", ["synth"], 1),
     ("signoff-layout-top", "sign-off placement, macros, grid, routing, constraints and slack on the routed top",
      ["flow"], 4),
     ("signoff-layout-band", "sign-off placement, macros, grid, routing, constraints and slack on the routed band",
