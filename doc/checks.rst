@@ -31,6 +31,10 @@ is a failure too, never a pass. Their outputs go to ``build/checks/``.
        the top's own load, stays within the top's 2.0% budget.
    * - ``scripts/check_handoff.py``
      - Every view that ``make handoff`` writes agrees with the netlists, the layouts and the other views.
+   * - ``flow/strap_check.tcl``
+     - No supply via of either level lands within 0.3 um of a macro's signal pin (run by the flow after the grid).
+   * - ``scripts/drc_coverage.py``
+     - Not a check: it measures the share of the band that sign-off's sampled DRC windows have covered.
 
 Scan shift simulation
 ---------------------
@@ -201,7 +205,7 @@ files::
 Results
 ~~~~~~~
 
-The run below read the routed DEFs (``6_final.def``) of the build of the record r2, and the routed band's abstract
+The run below read the routed DEFs (``6_final.def``) of the build of the record r4, and the routed band's abstract
 that the top was placed with.
 
 .. list-table::
@@ -212,13 +216,13 @@ that the top was placed with.
      - Measured
      - Outcome
    * - top outline
-     - 523.584 x 332.640 um, 1.574:1
+     - 526.176 x 328.320 um, 1.603:1
      - pass
    * - long edge south
      - the width is the long edge
      - pass
    * - band abstract
-     - 250.992 x 137.160 um, as the band layout
+     - 252.288 x 135.000 um, as the band layout
      - pass
    * - channels
      - 10.800 um east to west and north to south
@@ -227,10 +231,43 @@ that the top was placed with.
      - 4 bands of 10 and 2 in the top, 42 in all
      - pass
    * - SLVT share
-     - 10,816 of 116,500 cells in a band and 2,313 of 17,072 in the top, 9.4% of 483,072
+     - 9,668 of 117,541 cells in a band and 2,101 of 16,683 in the top, 8.4% of 486,847
      - pass
 
-The routed band's utilization is 61.3% in ``check_floorplan.py --routed``, within a point of the 62% target.
+The routed band's utilization is 62.5% in ``check_floorplan.py --routed`` (run r4), within a point of the 62% target.
+
+Supply vias at macro pins
+-------------------------
+
+The M5 straps of each level's grid reach the SRAMs' M4 supply stripes through V4 vias wherever they cross a
+macro. At a macro's pin edge the router's M4 wires leave the pins between the stripes' ends, and a via there can
+stand closer to such a wire than M4.S.2 allows (40 nm). In run r3 every copy of the band had 27 such places at the
+pin edge of its three lane 0 context banks, 37 nm from the wires. ``flow/strap_check.tcl`` runs after the grid is
+built at both levels (the band's ``POST_PDN_TCL`` and the top's ``flow/scrx_top/pdn_end.tcl``). It reads every
+supply via with an M4 landing from the database, and the signal pin boxes of every macro, and stops the flow with
+``FLW-0908`` when a landing lies within ``STRAP_PIN_CLEARANCE`` (0.3 um) of a pin in both directions. It prints
+one line with the number of vias, macros and pins it read, and stops with ``FLW-0907`` when the macros have no
+signal pins. On the grid of the r3 band it finds 168 vias within 0.3 um, 84 of them at 37 nm, and stops. On the
+routed r4 levels it finds none among 41,378 vias on M4 in the band and 39,356 in the top.
+
+DRC coverage of the band
+------------------------
+
+Sign-off's DRC cuts the die into windows of about 10 um and runs the kit's deck on a draw of them: at least 36, or a
+fifth of the die, favouring windows with more signal wire. Each ``--seed`` draws others. The band's fault of run r3
+stood in windows that the band's own draw left out, and in every copy of the band. Further draws of the band, each
+an ``--only drc`` run with its own ``--out``, and the top's draws over the four copies therefore count together.
+``scripts/drc_coverage.py`` places each window of those runs from its cut (``drc/windowN.gds``, where the centre
+of the small shapes falls in the window's tile), moves the top's windows into the band's frame for each copy, and
+prints the share of the band's area that lies in some checked window::
+
+    $PYTHON_EXE scripts/drc_coverage.py --band-def build/flow/scrx_band/final.def \
+        --band build/signoff/scrx_band/drc build/signoff/drc_seed/band_s*/drc \
+        --top build/signoff/scrx_top/drc --top-def build/flow/scrx_top/final.def
+
+It fails when a folder holds no window cuts or a cut holds no small shapes. It measures and does not judge, so it
+has no bad-input test: the markers are sign-off's. The runs that counted, and the shares, are in the run record
+r4. In r3 the band's draw covered 20.0% of the band, and with the top's draw over the four copies 58.6%.
 
 Supply bumps
 ------------
@@ -250,67 +287,49 @@ script fails when the block differs from what the routed top gives::
 Drop under the bands' load
 --------------------------
 
-Sign-off's drop check draws each band's whole current, 226.7 mA at the 158.7 mW of its own whole run, at one node:
-the point of the M6 supply pin nearest the band's centre. The band draws that current through all of its M6 pin
-straps (26 of each supply, across the band at a 5.4 um pitch), which the top joins from its M7 straps at every
-crossing, 575 via arrays for each band and supply. The check's figure at the top therefore measures how one
-via stack carries a whole band, not the grid, and no grid that the band's pins can reach meets 2.0% under it. The
-miss stands in ``signoff/pending`` as a tool item, and ``scripts/ir_spread.py`` stands in for that part of the check.
+Sign-off's drop check loads each band with its whole current, 226.7 mA at the 158.7 mW of its own whole run. Its
+own files show where that current enters the top's grid. In the top's run of r3, the current file lists 575 V6 via
+arrays between the band's M6 pin straps and the top's M7 straps inside ``u_band0``, and they carry 226.9 mA
+together, about 9 mA for each of the 25 across pin straps of each supply. On each of those straps the current enters
+at one node, in the band's centre column (x 130.896 um for ``u_band0``), whose only resistors are the two M6 pieces
+of the strap towards the nearest vias of the top::
 
-The script reads the routed top's DEF (its VDD and VSS wires and vias on M6 to M9), the band's abstract (its M6 pin
+    M6,122.9240,107.2770,M6,130.8960,107.2770,2.854e-03
+    M6,130.8960,107.2770,M6,133.7240,107.2770,6.183e-03
+
+The voltage file gives that node as the band's terminal (``u_band0,VDD,M1,130.8960,107.2770,0.659866``). Each
+strap's share thus runs along up to 8 um of M6, 0.288 um wide, before it reaches a via, and the check reads its worst
+drop there: 5.73% on VDD and 4.72% on VSS in r3. A band draws its current through every via between its own M5
+straps and those pin straps, one at each crossing, 5.4 um apart along each strap, so no such piece carries a
+strap's whole share. The rows stand in ``signoff/pending`` as tool items, and ``scripts/ir_spread.py`` stands in
+for that part of the check.
+
+The script reads the routed top's DEF (its VDD and VSS wires and vias on M5 to M9), the band's abstract (its M6 pin
 straps, placed at each band's origin), the band's whole sign-off report (its verdict must be PASS, and its power
 gives the current) and the feed points of the top's sign-off configuration (the bumps). It builds a resistor
 network: every strap is split at the vias that touch it, each piece weighs the sheet resistance of its layer times
 its length over its width, and each via array weighs one cut's resistance over its number of cuts. The sheet and
-cut resistances are those that sign-off's drop check gives the kit's layers (0.38 ohm a square on M6 and 0.401 on
-M7 to M9; 8.2 ohm a cut on V6 and V7 and 6.3 on V8). The bands' pin straps keep their metal's resistance, so the
-drop along them between the top's vias counts too; the band's own check feeds the band at those pins and leaves that
-out. Each band's current is drawn along its pin straps of the supply, in proportion to their length, and each feed
-point is an ideal supply. A conjugate-gradient solve with a diagonal preconditioner gives every node's drop.
+cut resistances are those that sign-off's drop check gives the kit's layers (0.463 ohm a square on M5, 0.38 on M6
+and 0.401 on M7 to M9; 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8). The bands' pin straps keep their
+metal's resistance. Each band's current is drawn along its pin straps of the supply, in proportion to their length,
+and each feed point is an ideal supply. A conjugate-gradient solve with a diagonal preconditioner gives every
+node's drop.
 
-The top's M5 straps and its cells are not in the network. Sign-off measured the drop of the top's own load alone (its
-cells and SRAMs, with no band load) on the same routed top and bumps, 1.27% on VDD and 1.60% on VSS (run r3), and
-the Makefile passes those figures. The network is linear, so the two loads' drops add node by node, and the sum of
-the two worst drops bounds the drop under both. The script fails when that sum exceeds 2.0%, and on a missing or
-unread input, a band report that is not PASS, a via or feed point that lands on no strap of its net, a loaded strap
-that no via joins, loaded nodes that reach no feed point, a solve that does not converge in 50,000 iterations, or a
-drawn current that differs from the bands' total::
+The top's cells are not in the network. Sign-off's drop check of the same routed top with each band at 1 nW
+(``signoff/scrx_top_own_load.toml``, the least power that the check takes for a macro) gives the drop of the top's
+own load, and the make target runs it first. The network is linear, so the two loads' drops add node by node, and
+the sum of the two worst drops bounds the drop under both. The script fails when that sum exceeds 2.0%, and on a
+missing or unread input, an own-load report that judged another DEF, a band report that is not PASS, a via or feed
+point that lands on no strap of its net, a loaded strap that no via joins, loaded nodes that reach no feed point, a
+solve that does not converge in 50,000 iterations, or a drawn current that differs from the bands' total::
 
     make check-ir-spread
 
-It runs after ``make signoff``, since it needs the band's whole run, and not in CI. ``--point`` draws each band's
-current at the one node nearest its centre, as sign-off does, and ``--ideal-pins`` makes the bands' pin straps
-lossless. With both, the network gives 29.4 mV on VDD and 29.0 mV on VSS at the bands' centres, where sign-off
-reported 40.1 mV and 33.0 mV with the top's own load added (run r3): sign-off's figures fit a pin strap that carries
-the current without loss to the top's vias, and the network is within about a quarter of them. With resistive pin
-straps, the same point load would drop 959 mV in the network.
-
-Results
-~~~~~~~
-
-On the r3 build, with the 21.6 um bump array:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Supply
-     - Bands' load, spread
-     - Own load (sign-off)
-     - Sum
-     - Budget
-   * - VDD
-     - 2.27 mV, 0.32%
-     - 1.27%
-     - 1.59%
-     - 2.0%
-   * - VSS
-     - 2.04 mV, 0.29%
-     - 1.60%
-     - 1.89%
-     - 2.0%
-
-On ``tests/checks/corner_bumps_top.toml``, which feeds each supply at one point in the die's south-west corner, the
-bands' load drops 3,205 mV on VDD and 2,851 mV on VSS, and the script exits with 1.
+It runs after ``make signoff``, since it needs the band's whole run, and not in CI. With ``--point`` the script
+loads each band as sign-off does, with an equal share at the node of each across pin strap in the band's centre
+column. On the r4 top that gives 40.6 mV on VDD at ``u_band0``, where sign-off read 40.1 mV on the r3 top with the
+top's own load added, so the network and sign-off's solver agree, and the difference between the two figures is
+where the current enters.
 
 Flat timing
 -----------

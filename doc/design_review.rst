@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each finding below came with a failing
 case, and the plan was changed before the RTL was written. A second reading of the plan later added the findings S1
-to S4, which were settled in the RTL and the specification. The last column names the bench run, assertion or flow run that covers each
+to S4, which were settled in the RTL and the specification. Closing both levels to sign-off added C1 to C3, found
+in the sign-off runs and in the mutant check. The last column names the bench run, assertion or flow run that covers each
 finding. The bench runs are described in :doc:`verification`.
 
 .. list-table::
@@ -121,3 +122,33 @@ finding. The bench runs are described in :doc:`verification`.
        if the budget is ever referred to the clock pin. On the routed top the symbols meet their output delay with
        90.7 ps of setup and 51.7 ps of hold slack, and the port registers lie within 14.3 ps of their mean arrival.
      - top sign-off ``slack`` and ``clocks`` on the routed top (run r1)
+   * - C1
+     - Sign-off's DRC checks a fifth of the band's windows, drawn anew for each seed. The band's own draw passed, while
+       every copy of the band held 27 vias of its M5 VSS strap 37 nm from the router's M4 wires at the pin edge of
+       the three lane 0 context banks (M4.S.2 needs 40 nm). The top's draw found 20 of them in two copies (run r3).
+     - high
+     - Each macro is placed with its signal pin edge 0.3 um from every M5 strap, and a check after the grid stops
+       the flow where a supply via lands within 0.3 um of a macro's signal pin, at both levels. Further draws of the
+       band's windows with other seeds, with the top's windows over the four copies, measure how much of the band
+       DRC has seen.
+     - ``flow/strap_check.tcl`` in every flow run (fails on the r3 grid); the band's DRC draws of run r4 (see the
+       run record)
+   * - C2
+     - The top's drop check read 5.73% on VDD and 4.72% on VSS against 2.0%. Sign-off's own current file shows
+       that it loads each band at one node on each of its 25 across pin straps, all in the band's centre column, so
+       that each strap carries its share along thin M6 to the top's nearest vias. A band draws its current through
+       every via between its M5 straps and those pin straps.
+     - high
+     - The drop rows stand as tool items with sign-off's lines quoted. ``scripts/ir_spread.py`` solves the top's
+       M5 to M9 grid with each band's current spread along its pin straps, adds sign-off's drop of the same top with
+       its own load alone, and holds the sum to 2.0%. Loaded as sign-off loads it, the same network reproduces
+       sign-off's figure.
+     - ``make check-ir-spread``, run r4
+   * - C3
+     - Two control mutants of the top survived because no top run wrote ``CONFIG`` during traffic: the interface
+       did not say in which cycle a write reaches the lanes, so the model could not predict its effect on a burst.
+     - medium
+     - The interface document gives the cycle, counted from the access phase, in which a ``CONFIG`` write reaches
+       each band's lanes, and which burst takes it when that cycle meets a ``burst_start``. The model follows the
+       same rule.
+     - top run ``config_traffic`` (15 writes during traffic at several phases against the bursts)

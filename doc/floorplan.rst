@@ -306,10 +306,13 @@ Supply bumps
 
 The package feeds the die through a fine-pitch area array of bumps with 16 um pads at a 21.6 um pitch in both
 directions, centred on the die: 24 columns and 15 rows, with VDD and VSS alternating like a chessboard (180 of
-each), so that each supply has a bump within 21.6 um of every point of the core. The first VDD bump stands at
-(13.39, 15.12) um. Each bump joins the M9 straps of its own net under its pad: the M9 pitch of 7.2 um puts two
-VDD straps or three VSS straps under every pad, and the bump pitch of three mesh pitches gives every bump of a
-net the same straps. The top's sign-off configuration lists the bumps as feed points, every 2 um along each of
+each), so that each supply has a bump within 21.6 um of every point of the core. The pitch and pad are set once,
+as ``BUMP_PITCH`` and ``BUMP_PAD`` in the top's flow settings. The first VDD bump stands at (14.688, 12.96) um. Each
+bump joins the M9 straps of its own net under its pad. The grid script puts a VSS strap of M9 under the centre of
+every bump column, so that the M9 pitch of 7.2 um puts three VSS straps under every VSS pad and two VDD straps
+under every VDD pad, and the bump pitch of three mesh pitches gives every bump of a net the same straps. VSS gets
+the three because the top's VSS drop is the larger. The M9 offset follows from the die: when the die shrank in r4
+with a fixed offset, the VSS pads held two straps each. The top's sign-off configuration lists the bumps as feed points, every 2 um along each of
 those straps, written from the routed top by ``scripts/bump_sources.py`` (Layout, scan and reset checks, supply
 bumps).
 
@@ -336,17 +339,20 @@ top's own load on the same routed top, gave for each array (run r3):
      - 1.27%
      - 1.60%
 
-Sign-off draws each band's current, at the power of the band's own sign-off run, at one node of the band's M6
-supply pin nearest its centre, and each SRAM's 2 mW at the centre of the macro on a single M4 stripe. With the
-bands' load the top's check reads 5.73% on VDD and 4.72% on VSS at the bands' centres (run r3), nearly all of it in
-the few via stacks next to that node. The band draws its current over 26 pin straps of each supply and 575 via
-arrays, so the figure is a tool item in ``signoff/pending``, and the project's drop check with the bands' current
-spread over their pins stands in (Layout, scan and reset checks, drop under the bands' load): 1.59% on VDD and
-1.89% on VSS with the top's own load. The SRAMs' point load set the grid over the top's SRAMs.
+Sign-off draws each band's current, at the power of the band's own sign-off run, at one node on each of the band's
+across M6 pin straps, all in the band's centre column, and each SRAM's 2 mW at the centre of the macro on a single M4
+stripe. With the bands' load the top's check reads 5.73% on VDD and 4.72% on VSS at the bands' centres (run r3),
+nearly all of it along the pin straps between that column and the top's nearest vias. A band draws its current
+through the vias between its M5 straps and its pin straps along their whole length, so the figure is a tool item in
+``signoff/pending``, and the project's drop check with the bands' current spread over their pins stands in (Layout,
+scan and reset checks, drop under the bands' load). The SRAMs' point load set the grid over the top's SRAMs.
 With one core strap at the macro's edge, the top's first routed grid dropped 57 mV (8.1%) there on VDD, nearly all
 of it along that stripe, so the SRAM grid now puts a VSS and VDD pair 0.096 um either side of the centre and eight
-more pairs across the macro. A band's SRAMs sit under its own 5.4 um straps, where the worst of them is 0.32 um
-from a VDD strap and drops 6.8 mV.
+more pairs across the macro. In the band, the context banks (16.72 um wide) sit under three pairs of the band's
+5.4 um straps. A corner-turn bank is 8.36 um wide, so only one pair crosses it, wherever it stands: in r4 that pair
+stood 0.6 um from a bank's centre and the bank dropped 7.08 mV on VSS against 7.0. Each corner-turn bank now has a
+macro grid of five pairs 1.728 um apart, centred on it, and the band's worst drop is 0.78% on VDD at a clock buffer
+and 0.65% on VSS at a context bank (run r4).
 
 Clock tree
 ~~~~~~~~~~
@@ -522,18 +528,18 @@ band's views, so the figures are estimates until sign-off confirms them.
    * - Figure
      - Band
      - Top
-   * - die (um)
-     - 251.0 x 137.2
-     - 523.6 x 332.6 (1.57:1)
-   * - standard cells, routed
-     - 116,500
-     - about 16,400 besides the 4 bands and 2 SRAMs
-   * - utilization, routed
-     - 61.3%
-     - 82% of the core with the bands counted as macros
-   * - SLVT share, routed
-     - 9.3%
-     - 10.3%
+   * - die (um, run r4)
+     - 252.3 x 135.0
+     - 526.2 x 328.3 (1.60:1)
+   * - standard cells, routed (run r4)
+     - 117,541
+     - 16,683 besides the 4 bands and 2 SRAMs
+   * - utilization, routed (run r4)
+     - 62.5%
+     - 81.7% of the core with the bands counted as macros
+   * - SLVT share, routed (run r4)
+     - 8.2%
+     - 12.6%
    * - worst slack placed, before the tree
      - -32.9 ps
      - +14.8 ps
@@ -555,10 +561,10 @@ band's views, so the figures are estimates until sign-off confirms them.
    * - worst hold slack, extracted, SS and FF
      - +9.6 ps
      - +7.5 ps
-   * - sign-off's static drop, VDD and VSS (run r3)
-     - 0.98%, 0.89% (limit 1.0%)
-     - 5.73%, 4.72% with each band's load at one node; 1.59%, 1.89% by the project's check with it spread over
-       the bands' pins (limit 2.0%)
+   * - sign-off's static drop, VDD and VSS (run r4)
+     - 0.78%, 0.65% (limit 1.0%)
+     - see the run record r4: sign-off loads each band in its centre column; the project's check with the bands'
+       load spread over their pins reads 1.77% and 1.81% (limit 2.0%)
    * - run time, netlist to GDS, 8 threads
      - about 4 minutes
      - about 3 minutes
@@ -572,8 +578,7 @@ The band's worst paths after routing end in the lanes' filter products (``u_fir.
 rotation (``u_fft_x.u_rotation``). The top's worst paths end in the loop state of ``top_freq``
 (``stage6_state``). The flow's drop analysis feeds the grid from its own default points, not from the bumps, so
 its drop figures show only that the grid is connected; sign-off's ``ir`` check with the bumps is the measure. The
-figures above are from the r1 build, but for the drop, which run r3 measured on the grid and bumps of the supply
-bumps section.
+figures above are from the r1 build, but for the rows that name run r4.
 
 Pictures of each level are drawn by ``scripts/picture.py`` into ``build/flow/pictures/`` (``make flow-pictures``),
 placed and routed. The top is drawn 2400 pixels wide, because cells under a pixel are left out.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``scrx_top`` is a hard macro of 523.584 by 332.64 um that holds four copies of the ``scrx_band`` partition and the
+``scrx_top`` is a hard macro of 526.176 by 328.32 um that holds four copies of the ``scrx_band`` partition and the
 top's own logic. This section is for you if you place it in the hub DSP. It gives what the chip around the slice
 must provide, what the slice does at its pins, and where each view comes from. The ports and registers themselves
 are specified in :doc:`interface`. The slice is not signed off yet, and the open items at the end say what is

@@ -222,8 +222,8 @@ were built from it to GDS and through sign-off's whole run (see the run record r
 the tests called for no further RTL change: the misses that remain lie in the power grid, and a stimulus that broke
 the ``presetn`` pulse rule was mended in the testbench. From here on a change to the design is made as an ECO on the
 routed databases, with any RTL or test change as a patch that the build applies to a copy, so that ``make``
-rebuilds the frozen design unchanged. The routed dies are 250.992 x 137.16 um for ``scrx_band`` and 523.584 x
-332.64 um for ``scrx_top``.
+rebuilds the frozen design unchanged. The routed dies are 252.288 x 135.0 um for ``scrx_band`` and 526.176 x
+328.32 um for ``scrx_top`` (run r4).
 
 .. toctree::
 
