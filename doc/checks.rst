@@ -288,18 +288,18 @@ Drop under the bands' load
 --------------------------
 
 Sign-off's drop check loads each band with its whole current, 226.7 mA at the 158.7 mW of its own whole run. Its
-own files show where that current enters the top's grid. In the top's run of r3, the current file lists 575 V6 via
-arrays between the band's M6 pin straps and the top's M7 straps inside ``u_band0``, and they carry 226.9 mA
-together, about 9 mA for each of the 25 across pin straps of each supply. On each of those straps the current enters
-at one node, in the band's centre column (x 130.896 um for ``u_band0``), whose only resistors are the two M6 pieces
-of the strap towards the nearest vias of the top::
+own files show where that current enters the top's grid. In the top's run of r4, the current file lists 575 V6 via
+arrays between the band's M6 pin straps and the top's M7 straps inside ``u_band0``, and they carry 226.8 mA
+together, 8.5 to 10.0 mA for each of the 25 across pin straps of each supply. On each of those straps the current
+enters at one node, in the band's centre column (x 131.544 um for ``u_band0``), whose only resistors are the two M6
+pieces of the strap towards the nearest vias of the top::
 
-    M6,122.9240,107.2770,M6,130.8960,107.2770,2.854e-03
-    M6,130.8960,107.2770,M6,133.7240,107.2770,6.183e-03
+    M6,122.9240,107.2770,M6,131.5440,107.2770,2.488e-03
+    M6,131.5440,107.2770,M6,133.7240,107.2770,6.350e-03
 
-The voltage file gives that node as the band's terminal (``u_band0,VDD,M1,130.8960,107.2770,0.659866``). Each
-strap's share thus runs along up to 8 um of M6, 0.288 um wide, before it reaches a via, and the check reads its worst
-drop there: 5.73% on VDD and 4.72% on VSS in r3. A band draws its current through every via between its own M5
+The voltage file gives that node as the band's terminal (``u_band0,VDD,M1,131.5440,107.2770,0.662131``). Each
+strap's share thus runs along up to 8.6 um of M6, 0.288 um wide, before it reaches a via, and the check reads its
+worst drop there: 5.41% on VDD and 5.34% on VSS in r4 (5.73% and 4.72% in r3, with the same pattern). A band draws its current through every via between its own M5
 straps and those pin straps, one at each crossing, 5.4 um apart along each strap, so no such piece carries a
 strap's whole share. The rows stand in ``signoff/pending`` as tool items, and ``scripts/ir_spread.py`` stands in
 for that part of the check.
@@ -327,9 +327,38 @@ solve that does not converge in 50,000 iterations, or a drawn current that diffe
 
 It runs after ``make signoff``, since it needs the band's whole run, and not in CI. With ``--point`` the script
 loads each band as sign-off does, with an equal share at the node of each across pin strap in the band's centre
-column. On the r4 top that gives 40.6 mV on VDD at ``u_band0``, where sign-off read 40.1 mV on the r3 top with the
-top's own load added, so the network and sign-off's solver agree, and the difference between the two figures is
-where the current enters.
+column. On the r4 top that gives 42.2 mV on VDD at ``u_band0`` and 41.3 mV on VSS at ``u_band1`` and ``u_band3``,
+where sign-off read 37.9 mV and 37.4 mV on the same top with the top's own load added (run r4). The two solvers
+agree within about a tenth, so the difference between the figures is where the current enters.
+
+Results
+~~~~~~~
+
+On the r4 build ``make check-ir-spread`` stops before the solve, because the band's whole run of r4 says FAIL (its
+``rtl`` item, now a tool item). The script was run by hand on the same top with the band's power from its r3 run,
+158.7 mW, which says PASS (r4's band reads 158.6 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Bands' load, spread
+     - Own load (sign-off, r4)
+     - Sum
+     - Budget
+   * - VDD
+     - 2.41 mV, 0.344%
+     - 1.42%
+     - 1.77%
+     - 2.0%
+   * - VSS
+     - 2.19 mV, 0.312%
+     - 1.49%
+     - 1.81%
+     - 2.0%
+
+On ``tests/checks/corner_bumps_top.toml``, which feeds each supply at one point in the die's south-west corner, the
+bands' load drops 3,646 mV on VDD and 2,774 mV on VSS, and the script exits with 1.
 
 Flat timing
 -----------

@@ -140,6 +140,26 @@ explains its cause and fix.
      - 0 router, 20 M4.S.2 in the bands
      - 523.584 x 332.64 um die
      - :doc:`r3_whole_signoff`
+   * - r4a
+     - band
+     - whole sign-off at 62%, SIGNOFF FAIL (slack, ir, rtl)
+     - +4.8 sign-off
+     - 0
+     - -4.5 sign-off (shift, FF)
+     - 1
+     - 0
+     - 252.288 x 135.0 um die, 62.3% routed
+     - :doc:`r4_closure`
+   * - r4
+     - band
+     - whole sign-off, SIGNOFF FAIL (rtl, a tool item since)
+     - +13.5 sign-off
+     - 0
+     - +8.9 sign-off
+     - 1
+     - 0
+     - 252.288 x 135.0 um die, 62.5% routed
+     - :doc:`r4_closure`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -154,4 +174,5 @@ are recorded in :doc:`h1_handoff`.
    r1_first_routing
    r2_first_signoff
    r3_whole_signoff
+   r4_closure
    h1_handoff
