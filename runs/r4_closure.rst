@@ -122,3 +122,34 @@ equal to the final netlist in both runs, and the project's proof of the routed n
 
 The row ``scrx_band:rtl:registers`` now stands in ``signoff/pending`` as a tool item. It was added after this run
 had started, and the run read the list at its start, so the run's verdict is FAIL and not OPEN.
+
+DRC coverage of the band
+------------------------
+
+The band's fault of r3 stood in windows that its own draw left out. Each draw below is a run of sign-off's ``drc``
+check on the r4 band, and ``scripts/drc_coverage.py`` measured the share of the band's area in the windows drawn so
+far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Markers beyond the stock rules
+     - Band covered
+   * - the band's whole run (default seed)
+     - 73 of 364
+     - 0
+     - 20.1%
+   * - ``--only drc --seed 1``, 45 minutes on 3 cores
+     - 73 of 364
+     - 0
+     - 35.7%
+   * - ``--only drc --seed 2``, 44 minutes on 3 cores
+     - 73 of 364
+     - 0
+     - 47.8%
+
+The draws favour windows with more signal wire, so each adds less than the one before. On the first 62% band (r4a)
+the same two seeds covered 35.7% with no marker either. The M4.S.2 fault of r3 cannot recur unseen: the flow's
+strap check reads every supply via of the grid, and it stops the flow on the r3 grid.

@@ -9,19 +9,22 @@ subcarrier-to-remote map and an APB3 port.
 
 ![The top level, routed: four bands in a 2x2 array above the south strip](doc/images/scrx_top_routed.png)
 
-The design is **not signed off**. The band's whole sign-off run gives SIGNOFF PASS. The top's whole run, DRC
-included, passes 27 checks, fails DRC and leaves the drop check open (run r3). Its DRC finds 20 markers of one M4 spacing rule, inside the bands,
-at the pin edge of three mirrored SRAMs that every copy of the band holds; the band's own DRC sample missed that
-edge. Its static IR-drop check reads 5.73% on VDD and 4.72% on VSS against 2.0%. Both misses stand with their
-figures in `signoff/pending`. The RTL is frozen at commit `8529a80`; see the RTL freeze section of the
-specification.
+The design is **not signed off**. Run r4 met both outline goals (the band 34,059 um2 against 34,100, the top
+172,754 um2 against 173,500) and removed the cause of r3's DRC fault at the band's SRAM pin edges. The band's
+whole run passes 28 checks and fails only sign-off's `rtl` check, which left 2,192 registers without a partner
+although every register keeps its RTL name. The same synthesized netlist, with the same register names, passed
+that check in r3, and both the sign-off's `equiv` proof and the project's own proof of the routed band against
+the RTL pass, so the item now stands as a tool item in `signoff/pending`. It was added after the band's run had
+started, so that run still says FAIL. The top's whole run, on this band, TOP_STATUS. The RTL is frozen at commit
+`8529a80`; see the RTL freeze section of the specification.
 
-Sign-off's drop check draws a hardened block's whole current at one node, the supply pin nearest the block's centre,
-and both drop figures of the top lie at such a node. A band draws its current over 26 supply pin straps of each net
-and 575 via arrays. The drop rows are therefore tool items, and the project's own drop check stands in for that part
-of the check (`make check-ir-spread`, described in the project's checks under drop under the bands' load): with each
-band's current spread over its pins, and sign-off's drop of the top's own load added, the top drops 1.59% on VDD
-and 1.89% on VSS.
+Sign-off's drop check loads each band on the top's grid at one node on each of its 25 supply pin straps, all in
+the band's centre column, as its own current file shows, and both drop figures of the top lie at such nodes: 5.41%
+on VDD and 5.34% on VSS. A band draws its current through the vias between its own straps and its pin straps
+along their whole length. The drop rows are therefore tool items, and the project's drop check stands in
+(`make check-ir-spread`, described in the project's checks under drop under the bands' load): with each band's
+current spread over its pins, and sign-off's drop of the top's own load added, the top drops 1.77% on VDD and
+1.81% on VSS.
 
 ## Targets and results
 
