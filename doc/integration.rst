@@ -33,15 +33,15 @@ The two clocks have no phase relation, and every path between them passes a sync
 enter at the south-west corner beside ``rst_n`` and ``presetn``, and the slice's own trees distribute them.
 
 The port budgets do not count from the ``clk`` pin. The sample and symbol pins are timed against a register whose
-clock arrives at the mean clock arrival of the top's registers, which lies 482.7 ps after the ``clk`` pin at SS and
-269.7 ps at FF (run r3). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
-20.5 ps at SS (run r3). The budgets therefore assume that the front end's launch registers and the FEC's capture
+clock arrives at the mean clock arrival of the top's registers, which lies 504.8 ps after the ``clk`` pin at SS and
+289.5 ps at FF (run r4). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
+6.6 ps at SS (run r4). The budgets therefore assume that the front end's launch registers and the FEC's capture
 registers are clocked at the same time as the slice's port registers. You must build the hub's tree so that the
 front end's and the FEC's clocks arrive with the same latency as the slice's port registers. The 300 ps of input
 delay and the 335 ps of output delay hold only when the two arrive together. The flat timing of the whole
 die, with the bands' netlists and parasitics in place of their timing models, put the mean clock arrival of the port
-registers alone at 510.1 ps at SS and 294.0 ps at FF, with every port register within 13.8 ps and 10.6 ps of it
-(run r3). That is the arrival to balance against when you time the hub flat.
+registers alone at 544.9 ps at SS and 313.2 ps at FF, with every port register within 5.2 ps and 6.4 ps of it
+(run r4). That is the arrival to balance against when you time the hub flat.
 
 The Liberty views carry the slice's insertion delay on the clock pins (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and leave the source latency to your tree.
@@ -121,16 +121,16 @@ mesh on either layer. Below M8 the top's M7 straps reach the bands' M6 supply pi
      - Drop measured
      - Run
    * - ``scrx_band``, each copy
-     - 158.7 mW (226.7 mA)
+     - 158.6 mW (226.6 mA)
      - 1.0%
-     - 0.98% on VDD, 0.89% on VSS (sign-off)
-     - r3
+     - 0.78% on VDD, 0.65% on VSS (sign-off)
+     - r4
    * - ``scrx_top`` with its four bands
-     - 665.4 mW, 30.8 mW of it the top's own
+     - 665.2 mW, 30.9 mW of it the top's own
      - 2.0%
-     - 1.59% on VDD, 1.89% on VSS with each band's current spread over its pins (the project's drop check);
-       5.73% and 4.72% in sign-off, which draws each band at one node (open)
-     - r3
+     - 1.77% on VDD, 1.81% on VSS with each band's current spread over its pins (the project's drop check);
+       5.41% and 5.34% in sign-off, which loads each band in its centre column (open)
+     - r4
 
 The ``workload`` run drives every band with continuous input. The drop budget of 3% per rail is split as 2.0% in the
 top and 1.0% in each band. The top's figures take the bumps as ideal supplies, and the band's its own supply pins, so
@@ -258,18 +258,19 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Top sign-off fails DRC on M4 spacing (M4.S.2) at the pin edge of the three mirrored lane-0 SRAMs in every
-       band. The fix belongs to the band's grid, and both levels must then be built again.
-     - 20 markers on 361 of the top's 1,802 windows, all in ``u_band2`` and ``u_band3``; a probe of the band's GDS
-       finds 27 such places in each copy
-     - r3
-   * - Top sign-off's static drop, which draws each band's whole current at one node of its supply pin. It stands
-       as a tool item, and the project's drop check with the current spread over the pins stands in.
-     - 5.73% on VDD and 4.72% on VSS against 2.0%; 1.59% and 1.89% spread
-     - r3
+   * - Band sign-off's ``rtl`` check left 2,192 registers without a partner, though every register keeps its RTL
+       name, and found 1,152 next states different behind them. It stands as a tool item; both equivalence proofs
+       of the routed band pass. The band's run therefore says FAIL, and the top's ``levels`` check fails with it.
+     - 1,152 of 16,816 registers
+     - r4
+   * - Top sign-off's static drop, which loads each band at one node on each of its pin straps, in its centre
+       column. It stands as a tool item, and the project's drop check with the current spread over the pins stands
+       in.
+     - 5.41% on VDD and 5.34% on VSS against 2.0%; 1.77% and 1.81% spread
+     - r4
    * - DRC of both levels ran on a sample of windows.
-     - band 73 of 364, top 361 of 1,802
-     - r3
+     - band 73 of 364 in each of three draws, top 350 of 1,749; together they cover 72.2% of the band
+     - r4
    * - The top's timing models have no arcs on ``scan_in`` and ``scan_en``, because ``func`` cuts the scan inputs
        and holds ``scan_en``. Time the chains at the hub with the ``shift`` constraints.
      - 36 ``scan_in`` pins and ``scan_en`` without arcs, as the hand-off check expects

@@ -160,6 +160,16 @@ explains its cause and fix.
      - 0
      - 252.288 x 135.0 um die, 62.5% routed
      - :doc:`r4_closure`
+   * - r4
+     - top
+     - whole sign-off with DRC, SIGNOFF FAIL (levels: the band's run), drop open
+     - +31.7 sign-off
+     - 0
+     - +10.0 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 526.176 x 328.32 um die
+     - :doc:`r4_closure`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.

@@ -150,6 +150,77 @@ far:
      - 0
      - 47.8%
 
+The top's draw of r4 (350 of its 1,749 windows, no marker beyond the stock rules) holds 236 windows over the four
+bands, and with them the band's area in a checked window is 72.2%.
+
 The draws favour windows with more signal wire, so each adds less than the one before. On the first 62% band (r4a)
 the same two seeds covered 35.7% with no marker either. The M4.S.2 fault of r3 cannot recur unseen: the flow's
 strap check reads every supply via of the grid, and it stops the flow on the r3 grid.
+
+Top (r4)
+--------
+
+The top was placed and routed again on the r4 band's views at ``0e31a9d`` with the bumps of the new die (0 router
+violations; global routing ended with no overflow, the tightest area at 96% of what detailed routing can fill). Its
+whole run started once the band's had ended, on 10 cores::
+
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  ir           0 of 2 items passed, 2215 s
+            fail drop/VDD: 5.4099 % (at most 2), 37.9 mV at u_band0 (131.544, 107.277) [open: tool: ...]
+            fail drop/VSS: 5.3376 % (at most 2), 37.4 mV at u_band3 (394.632, 252.693) [open: tool: ...]
+            note: static, with ideal supplies: VDD at the 2880 points of power.sources; VSS at the 4320 points
+    PASS  lvs          7 of 7 items passed, 2489 s
+    PASS  drc          3 of 3 items passed, 6034 s
+            note: the deck ran on 350 of the die's 1749 windows; --seed draws others
+            note: 246381 markers lie in 15 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail scrx_band: build/signoff/scrx_band/report.json says FAIL
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... die_area_um2=1.7275e+05 power_mw=665.25 setup_slack_ns=0.031704 hold_slack_ns=0.009956 ...
+    SIGNOFF FAIL scrx_top (not signed off): 28 passed; failed: levels; open: ir
+
+The run took 101 minutes on 10 cores, most of them in DRC. DRC passes with no M4.S.2 marker, and ``goals`` with the
+die at 172,754 um2. ``levels`` fails only because the band's run says FAIL. Setup is +31.7 ps (func, SS) and hold +10.0 ps (FF). The mutant check caught 49 of 50 drawn mutants (3 more were
+proved equivalent): 30 of 30, and 19 of 20 in control logic. The top's power is 665.2 mW with each band at its
+run's 158.6 mW, the mean clock arrival at its registers 504.8 ps at SS and 289.5 ps at FF, port-register skew
+6.6 ps, coverage 99.4% of lines and 99.1% of branches, with the polarization-select survivor left, whose
+traced argument is in the verification plan.
+
+Where the bands' current enters. The top's current and voltage files of this run show it, for ``u_band0`` on VDD:
+the 575 V6 arrays inside the band carry 226.8 mA, and every one of the band's 25 across pin straps has exactly one
+node with current that no via leaves, at x 131.544 um, the band's centre column, 8.5 to 10.0 mA each. The node of
+the strap at y 107.277 um::
+
+    M6,122.9240,107.2770,M6,131.5440,107.2770,2.488e-03
+    M6,131.5440,107.2770,M6,133.7240,107.2770,6.350e-03
+    u_band0,VDD,M1,131.5440,107.2770,0.662131
+
+The current thus enters at one node on each strap, not spread along it, and the rows stay tool items, with these
+lines quoted in their reasons. With that same loading the project's network gives 42.2 mV on VDD and 41.3 mV on
+VSS, where sign-off reads 37.9 mV and 37.4 mV, and with each band's current spread along its pin straps 2.41 mV and
+2.19 mV, 1.77% and 1.81% with sign-off's drop of the top's own load (1.42% and 1.49%, from
+``signoff/scrx_top_own_load.toml`` on the same DEF).
+
+Own checks
+----------
+
+On the r4 build: chip targets 10 of 10, withdrawn shape, supply bumps, four-state reset 14 of 14, scan shift of the
+band 19 of 19 (8 chains of 2,376 flops) and of the top through all four bands 84 of 84, flat timing 68 of 68 (setup
++13.9 ps at SS, hold +17.9 ps at SS and +8.9 ps at FF, port registers within 5.2 ps of their mean clock arrival of
+544.9 ps at SS and within 6.4 ps of 313.2 ps at FF), the hand-off check 72 of 72. Each check's bad input failed as
+it must. ``make check-ir-spread`` stopped because the band's report says FAIL; the drop figures above come from the
+same script run by hand with the band's power of r3.
+
+The clean-clone CI dry run at ``25d737b`` passed 23
+of 23 steps in 74.7 minutes, with a core budget of 12 while two sign-off runs ran beside it.
+
+Not run or not met
+------------------
+
+- Neither whole run says PASS. The band's says FAIL on ``rtl`` alone, whose row now stands in ``signoff/pending``;
+  a whole run of the band with that row in place was not run.
+- Sign-off's figures were not written with ``--record`` in these runs, so ``runs/signoff.csv`` still holds r3's.
+- Two further draws of the band's DRC (seeds 3 and 4) and a run of the band's ``rtl`` check alone on an idle
+  machine were not run.

@@ -15,7 +15,7 @@ whole run passes 28 checks and fails only sign-off's `rtl` check, which left 2,1
 although every register keeps its RTL name. The same synthesized netlist, with the same register names, passed
 that check in r3, and both the sign-off's `equiv` proof and the project's own proof of the routed band against
 the RTL pass, so the item now stands as a tool item in `signoff/pending`. It was added after the band's run had
-started, so that run still says FAIL. The top's whole run, on this band, TOP_STATUS. The RTL is frozen at commit
+started, so that run still says FAIL. The top's whole run on this band passes 28 checks, DRC included with no marker beyond the stock rules, leaves the drop check open on its tool items, and fails `levels`, because the band's run says FAIL. The RTL is frozen at commit
 `8529a80`; see the RTL freeze section of the specification.
 
 Sign-off's drop check loads each band on the top's grid at one node on each of its 25 supply pin straps, all in
@@ -30,26 +30,27 @@ current spread over its pins, and sign-off's drop of the top's own load added, t
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | sign-off setup slack: band +15.1 ps, top +28.0 ps | r3 |
-| hold, every corner and mode | no negative slack | sign-off hold slack: band +9.0 ps, top +6.6 ps | r3 |
-| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +14.9 ps, hold +6.5 ps; port-register skew 13.8 ps at SS | r3, `make check-flat-timing` |
+| clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | sign-off setup slack: band +13.5 ps, top +31.7 ps | r4 |
+| hold, every corner and mode | no negative slack | sign-off hold slack: band +8.9 ps, top +10.0 ps | r4 |
+| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +13.9 ps, hold +8.9 ps; port-register skew 5.2 ps at SS | r4, `make check-flat-timing` |
 | throughput per band | 16 symbols per 20 cycles | 16.00 at every band | bench `workload`, both levels |
 | context fetch | within 6 cycles | 4 cycles | assertion in `band_ctx`, every bench run |
 | error report to new increment | within 12 cycles | 9, or 12 with four bands at once | assertion in `scrx_top`, every bench run |
-| band cells | 74,000 planned | 109,569 synthesized, 116,500 placed | r2 |
-| top cells (own) | 28,000 planned | 11,265 synthesized | s2 |
-| SRAM macros | 34 to 42 | 42 placed | r2 |
-| withdrawn 64x256 shape | none | none in the release, a netlist, a DEF or a GDS | CI |
-| partition utilization | 62% routed | 61.3% routed | r2 |
-| channels between partitions | at most 12 um | 10.8 um | r2 |
-| outline | near 1.6:1, long edge south | 523.584 x 332.64 um (1.57:1) | r2 |
-| SLVT share | at most 25% | band 9.3%, top 10.3% | r1 |
-| signal layers | M1-M5 band, M1-M7 top | as required; sign-off routing check passes | r2 |
-| port budgets and port-register skew | 300 ps in, 335 ps out, within 5% | met; skew band 7.4 ps, top 20.5 ps | r2 |
-| static IR drop | 1.0% band, 2.0% top | band 0.98% and 0.89%; top 1.59% and 1.89% by the project's check with the bands' load spread over their pins (sign-off, with each band at one node: 5.73% and 4.72%) | r3, open as a tool item |
-| coverage | 90% of lines and branches | band 100% and 100%, top 99.4% and 99.1% | r3 |
-| mutants | 85% of 30, 70% of 20 in control | band 28 and 20, top 30 and 17 | r3 |
-| sign-off | SIGNOFF PASS at both levels | band SIGNOFF PASS; top SIGNOFF FAIL on DRC (20 markers in the bands' SRAM edge), open on drop | r3 |
+| band cells | 74,000 planned | 109,569 synthesized, 117,541 routed | r4 |
+| top cells (own) | 28,000 planned | 11,265 synthesized, 16,683 routed | r4 |
+| SRAM macros | 34 to 42 | 42 placed | r4 |
+| withdrawn 64x256 shape | none | none in the release, a netlist, a DEF or a GDS | CI, r4 |
+| partition utilization | 62% routed | 62.5% routed | r4 |
+| outline goals | band at most 34,100 um2, top at most 173,500 um2 | band 34,059 um2, top 172,754 um2 | r4 |
+| channels between partitions | at most 12 um | 10.8 um | r4 |
+| outline | near 1.6:1, long edge south | 526.176 x 328.32 um (1.60:1) | r4 |
+| SLVT share | at most 25% | band 8.2%, top 12.6% | r4 |
+| signal layers | M1-M5 band, M1-M7 top | as required; sign-off routing check passes | r4 |
+| port budgets and port-register skew | 300 ps in, 335 ps out, within 5% | met; skew band 13.6 ps, top 6.6 ps | r4 |
+| static IR drop | 1.0% band, 2.0% top | band 0.78% and 0.65%; top 1.77% and 1.81% by the project's check with the bands' load spread over their pins (sign-off, with each band loaded in its centre column: 5.41% and 5.34%) | r4, open as a tool item |
+| coverage | 90% of lines and branches | band 100% and 100%, top 99.4% and 99.1% | r4 |
+| mutants | 85% of 30, 70% of 20 in control | band 28 and 20, top 30 and 19 | r4 |
+| sign-off | SIGNOFF PASS at both levels | band SIGNOFF FAIL on `rtl` (a tool item since); top SIGNOFF FAIL on `levels` (the band's run), open on drop | r4 |
 
 Each run is recorded in the run table under `runs/`, with its cause, fix and report excerpts, and sign-off's figures
 of the whole runs are in `runs/signoff.csv`.
@@ -63,13 +64,19 @@ The test command is
 It derives the SRAM release, writes the bench vectors from the reference model, runs the unit tests and sign-off's
 lock, design, bench, coverage and mutant checks at both levels, synthesizes both levels and proves them equal to the RTL, routes
 both levels at full size, runs the early sign-off and sign-off's layout and timing checks on each, and holds the
-layouts to the floorplan, scan and chip targets. It ends with a line `N passed, M failed`. `.ci/run` installs what it
-needs first.
+layouts to the floorplan, scan and chip targets, and writes and checks the hand-off views. Steps whose inputs are
+ready run side by side within a budget of 16 cores (`scripts/ci.py`). It ends with a line `N passed, M failed`.
+`.ci/run` installs what it needs first.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off's whole run at the band and then
 at the top, and then the project's own checks: the withdrawn-shape, chip-target, supply-bump, four-state reset,
-scan-shift, drop-under-the-bands'-load and flat-timing scripts. It takes about three hours on this machine (the
-band's run 78 minutes on 3 cores, the top's 88 on 8 in run r3) and runs outside CI. Its failures are the next work.
+scan-shift, drop-under-the-bands'-load and flat-timing scripts. It takes about three and a half hours on this machine (in run r4 the
+band's run took 104 minutes on 3 cores and the top's 101 minutes on 10 cores, both beside other runs) and runs outside CI. Its failures are the next work.
+
+`make handoff` writes the views that chip integration receives (GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode for both levels, the south pin order, the SRAM release script and a
+manifest) from the routed build into `build/handoff/`, and `make check-handoff` holds them to the netlists and
+layouts. The integration notes describe them.
 
 Other targets: `make bench` (both testbenches), `make unit`, `make synth`, `make flow` (layout as far as
 `FLOW_TARGET`), `make pictures`, `make flat-timing`.
