@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Band abstract with M1 to M5 blocked whole and M6 at its straps only."""
+"""Band abstract with M1 to M5 blocked whole and M6 at its straps only.
+
+The supply pins are the band's M6 straps, each cut into one rectangle for each
+via that joins the band's grid to it. A drop analysis at the top draws a
+block's current at the centre of each of its pin rectangles; with one
+rectangle a strap, each band's whole current stood in its centre column (run
+r4). Cut at the vias, the pins carry the current where the band's grid
+delivers it, every 5.4 um along each strap.
+"""
 
 import argparse
 import re
@@ -22,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("shapes", type=Path, help="abstract LEF with every drawn shape")
     parser.add_argument("out", type=Path)
+    parser.add_argument("--pin-vias", type=Path, required=True,
+                        help="net, x and y of each supply via onto the pin layer (flow/views.tcl)")
     args = parser.parse_args()
 
     text = args.shapes.read_text()
@@ -70,12 +80,55 @@ def main():
         if name == "M5":
             lines += [f"      RECT {low:.3f} 0 {high:.3f} {strip:g} ;" for low, high in gaps]
     replacement = "\n" + "\n".join(lines) + f"\n{obs.group(1)}END\n"
+    text, cuts = cut_supply_pins(text, read_vias(args.pin_vias))
+    obs = re.search(r"\n(\s*)OBS\n(.*?)\n\s*END\n", text, re.S)
     # Write only a changed abstract, so that the top is rebuilt only when it changes.
     abstract = text[:obs.start()] + replacement + text[obs.end():]
     if not args.out.exists() or args.out.read_text() != abstract:
         args.out.write_text(abstract)
     print(f"abstract_lef: {width:g} x {height:g} um, M1 to M5 blocked (M5 above {strip:g} um), "
-          f"{STRAP_LAYER} open but for the supply pins")
+          f"{STRAP_LAYER} open but for the supply pins, cut into {cuts} rectangles at the grid's vias")
+
+
+def read_vias(path):
+    """Via centres by net from the views script's list."""
+    vias = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"abstract_lef: {path}:{number}: not 'net x y': {line!r}")
+        vias.setdefault(fields[0], []).append((float(fields[1]), float(fields[2])))
+    if not vias:
+        sys.exit(f"abstract_lef: no via in {path}")
+    return vias
+
+
+def cut_supply_pins(text, vias):
+    """Cut each supply pin rectangle at the midpoints between the vias on it."""
+    count = 0
+
+    def cut_pin(pin):
+        nonlocal count
+        net = pin.group(1)
+        if net not in vias:
+            sys.exit(f"abstract_lef: no via onto supply pin {net}")
+
+        def cut_rect(rect):
+            nonlocal count
+            x1, y1, x2, y2 = (float(v) for v in rect.group(2, 3, 4, 5))
+            xs = sorted({x for x, y in vias[net] if y1 <= y <= y2 and x1 <= x <= x2})
+            if not xs:
+                sys.exit(f"abstract_lef: no via on {net}'s pin rectangle {x1:g} {y1:g} {x2:g} {y2:g}")
+            edges = [x1] + [(a + b) / 2 for a, b in zip(xs, xs[1:])] + [x2]
+            count += len(edges) - 1
+            return "\n".join(f"{rect.group(1)}RECT {low:.3f} {y1:g} {high:.3f} {y2:g} ;"
+                             for low, high in zip(edges, edges[1:]))
+
+        return re.sub(r"( *)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;", cut_rect, pin.group(0))
+
+    pins = r"PIN (\S+)\n\s*DIRECTION INOUT ;\n\s*USE (?:POWER|GROUND) ;.*?END \1"
+    text = re.sub(pins, cut_pin, text, flags=re.S)
+    return text, count
 
 
 if __name__ == "__main__":

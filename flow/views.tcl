@@ -35,3 +35,41 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
 if { [env_var_exists_and_non_empty VIEW_SHAPES] } {
   write_abstract_lef $::env(VIEW_SHAPES)
 }
+
+# Write where the band's grid joins its supply pin straps: the centre of each
+# supply via whose top layer is the pin layer, one line a via (net, x, y in um).
+# The abstract's pins are cut at these sites (flow/abstract_lef.py).
+if { [env_var_exists_and_non_empty VIEW_PIN_VIAS] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sites [open $::env(VIEW_PIN_VIAS) w]
+  set count 0
+  foreach net [$block getNets] {
+    if { [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [[$via getTopLayer] getName] ne $::env(VIEW_PIN_LAYER) } {
+          continue
+        }
+        set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+        puts $sites [format "%s %.4f %.4f" [$net getName] $x $y]
+        incr count
+      }
+    }
+  }
+  close $sites
+  if { $count == 0 } {
+    error "views: no supply via reaches $::env(VIEW_PIN_LAYER)"
+  }
+  puts "views: $count supply vias onto $::env(VIEW_PIN_LAYER) written to $::env(VIEW_PIN_VIAS)"
+}
