@@ -66,9 +66,11 @@ BAND_EARLY = $(FLOW_BUILD)/scrx_band/abstract
 flow-band-abstract: $(FLOW_BUILD)/pin_order/top_south.txt $(FLOW_BUILD)/scrx_band/floorplan.mk $(BAND_RESULTS)/1_2_yosys.v
 	$(FLOW_ORFS) DESIGN_CONFIG=$(BAND_CONFIG) $(call FLOW_KEEP,$(BAND_RESULTS)) cts
 	mkdir -p $(BAND_EARLY)
-	$(call band_view,4_cts,$(BAND_EARLY),SS,WC) VIEW_SHAPES=$(BAND_EARLY)/scrx_band_shapes.lef
+	$(call band_view,4_cts,$(BAND_EARLY),SS,WC) VIEW_SHAPES=$(BAND_EARLY)/scrx_band_shapes.lef \
+	  VIEW_PIN_VIAS=$(BAND_EARLY)/scrx_band_pin_vias.txt VIEW_PIN_LAYER=M6
 	$(call band_view,4_cts,$(BAND_EARLY),FF,BC)
-	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(BAND_EARLY)/scrx_band_shapes.lef $(BAND_EARLY)/scrx_band.lef
+	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(BAND_EARLY)/scrx_band_shapes.lef $(BAND_EARLY)/scrx_band.lef \
+	  --pin-vias $(BAND_EARLY)/scrx_band_pin_vias.txt
 
 # The flow writes the date into each GDS. Clearing it makes a layout streamed
 # again from the same database the same file, whose digest sign-off matches
@@ -93,14 +95,16 @@ VIEWS = $(FLOW_ROOT)/build/views/scrx_band
 flow-band-views: $(VIEWS)/scrx_band.lef
 $(VIEWS)/scrx_band.lef: $(BAND_FINAL) $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/abstract_lef.py $(BAND_SDC)
 	mkdir -p $(VIEWS)
-	$(call band_view,6_final,$(VIEWS),SS,WC) VIEW_SHAPES=$(VIEWS)/scrx_band_shapes.lef
+	$(call band_view,6_final,$(VIEWS),SS,WC) VIEW_SHAPES=$(VIEWS)/scrx_band_shapes.lef \
+	  VIEW_PIN_VIAS=$(VIEWS)/scrx_band_pin_vias.txt VIEW_PIN_LAYER=M6
 	$(call band_view,6_final,$(VIEWS),TT,TC)
 	$(call band_view,6_final,$(VIEWS),FF,BC)
 	$(call copy_changed,$(BAND_RESULTS)/6_final.gds,$(VIEWS)/scrx_band.gds)
 	$(call copy_changed,$(BAND_RESULTS)/6_final.v,$(VIEWS)/scrx_band.v)
 	$(call copy_changed,$(BAND_RESULTS)/6_final.spef,$(VIEWS)/scrx_band.spef)
 	$(call copy_changed,$(BAND_SDC),$(VIEWS)/scrx_band.sdc)
-	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef
+	python3 $(FLOW_ROOT)/flow/abstract_lef.py $(VIEWS)/scrx_band_shapes.lef $(VIEWS)/scrx_band.lef \
+	  --pin-vias $(VIEWS)/scrx_band_pin_vias.txt
 	touch $(VIEWS)/scrx_band.lef
 
 $(FLOW_BUILD)/scrx_top/floorplan.mk: $(FLOW_ROOT)/flow/floorplan.py $(FLOW_BUILD)/scrx_band/floorplan.mk
