@@ -100,9 +100,9 @@ check-bumps:
 	@echo "check-bumps: the check must fail on a mesh that misses the bumps"
 	$(PYTHON) scripts/bump_sources.py --def tests/checks/sparse_mesh_top.def; test $$? -eq 1
 
-# The top's drop with the bands' load spread over their pins, which sign-off's drop
-# check draws in the band's centre column (signoff/pending), from the band's whole
-# run, plus sign-off's drop of the same top with its own load alone
+# The top's drop split by load: sign-off's drop of the same top with its own load
+# alone, plus the bands' load from the band's whole run spread over their pins, as
+# a cross-check of sign-off's drop check of the top, which loads both
 IR_OWN = build/signoff/ir_own/scrx_top
 IR_SPREAD = $(PYTHON) scripts/ir_spread.py --def $(TOP_RESULTS)/6_final.def --band-lef build/views/scrx_band/scrx_band.lef \
   --band-report build/signoff/scrx_band/report.json --own-report $(IR_OWN)/report.json
@@ -164,8 +164,8 @@ OWN_CHECKS = check-withdrawn check-withdrawn-layout check-targets check-bumps ch
 signoff: release vectors flow
 	mkdir -p build/signoff
 	rm -f build/signoff/whole.failed
-	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) || touch build/signoff/whole.failed
-	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) || touch build/signoff/whole.failed
+	$(SIGNOFF) run signoff/scrx_band.toml -j $(WHOLE_CORES) --record || touch build/signoff/whole.failed
+	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) --record || touch build/signoff/whole.failed
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 	test ! -e build/signoff/whole.failed
 
