@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Band abstract with M1 to M5 blocked whole and M6 at its straps only.
 
-The supply pins are the band's M6 straps, each cut into one rectangle for each
-via that joins the band's grid to it. A drop analysis at the top draws a
-block's current at the centre of each of its pin rectangles; with one
-rectangle a strap, each band's whole current stood in its centre column (run
-r4). Cut at the vias, the pins carry the current where the band's grid
-delivers it, every 5.4 um along each strap.
+The supply pins are the band's M6 straps, each drawn as one rectangle for each
+via that joins the band's grid to it, from the via before to the via after.
+A drop analysis at the top draws a block's current at the centre of each of
+its pin rectangles; with one rectangle a strap, each band's whole current
+stood in its centre column (run r4). Drawn so, the pins carry the current
+where the band's grid delivers it, every 5.4 um along each strap. The
+rectangles overlap by one via pitch, so that each of the top's M7 straps
+crosses one of them whole and the top's grid gets the same full-width vias
+onto the pins as with one rectangle a strap (abutting rectangles clipped 1,110
+of its 5,878 M6 to M7 vias at their edges).
 """
 
 import argparse
@@ -104,7 +108,7 @@ def read_vias(path):
 
 
 def cut_supply_pins(text, vias):
-    """Cut each supply pin rectangle at the midpoints between the vias on it."""
+    """Draw each supply pin rectangle as one rectangle a via, from the via before to the via after."""
     count = 0
 
     def cut_pin(pin):
@@ -119,10 +123,10 @@ def cut_supply_pins(text, vias):
             xs = sorted({x for x, y in vias[net] if y1 <= y <= y2 and x1 <= x <= x2})
             if not xs:
                 sys.exit(f"abstract_lef: no via on {net}'s pin rectangle {x1:g} {y1:g} {x2:g} {y2:g}")
-            edges = [x1] + [(a + b) / 2 for a, b in zip(xs, xs[1:])] + [x2]
-            count += len(edges) - 1
+            edges = [x1] + xs + [x2]
+            count += len(xs)
             return "\n".join(f"{rect.group(1)}RECT {low:.3f} {y1:g} {high:.3f} {y2:g} ;"
-                             for low, high in zip(edges, edges[1:]))
+                             for low, high in zip(edges, edges[2:]))
 
         return re.sub(r"( *)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;", cut_rect, pin.group(0))
 
