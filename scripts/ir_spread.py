@@ -190,8 +190,12 @@ def read_band_power(path):
         report = json.loads(path.read_text())
     except (OSError, json.JSONDecodeError) as error:
         stop(f"the band's sign-off report {path} can't be read: {error}")
-    if report.get("verdict") != "PASS":
-        stop(f"the band's sign-off report {path} says {report.get('verdict')}, not PASS")
+    # OPEN means that everything that failed stands on the pending list; the power
+    # figure is then still the band's own, provided that its power check passed.
+    if report.get("verdict") not in ("PASS", "OPEN"):
+        stop(f"the band's sign-off report {path} says {report.get('verdict')}, neither PASS nor OPEN")
+    if report.get("checks", {}).get("power", {}).get("status") != "pass":
+        stop(f"the band's sign-off report {path} has no passed power check")
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)) or power <= 0:
         stop(f"the band's sign-off report {path} gives no power_mw")
