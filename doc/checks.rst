@@ -3,7 +3,7 @@ Layout, scan and reset checks
 
 The sign-off command does not trace scan chains, does not simulate the design from an unknown state, and does not
 measure the chip-level floorplan targets or place the supply bumps, it times each level
-alone, it draws a hardened band's whole current at one node of the top's grid, and it does not hold a block's
+alone, it does not split the top's drop between the top's own load and the bands', and it does not hold a block's
 timing model or abstract to its layout. Seven scripts cover these. Each prints one line per check as it runs,
 ends with a line such as ``19 passed, 0 failed``, and exits with 1 on any failure. A missing input, database or tool
 is a failure too, never a pass. Their outputs go to ``build/checks/``.
@@ -28,7 +28,7 @@ is a failure too, never a pass. Their outputs go to ``build/checks/``.
        top's port registers sit within the skew rule of their mean clock arrival.
    * - ``scripts/ir_spread.py``
      - The top's static drop with each band's current spread over the band's M6 supply pins, added to the drop of
-       the top's own load, stays within the top's 2.0% budget.
+       the top's own load, stays within the top's 2.0% budget (a cross-check of sign-off's drop check).
    * - ``scripts/check_handoff.py``
      - Every view that ``make handoff`` writes agrees with the netlists, the layouts and the other views.
    * - ``flow/strap_check.tcl``
@@ -287,26 +287,37 @@ script fails when the block differs from what the routed top gives::
 Drop under the bands' load
 --------------------------
 
-Sign-off's drop check loads each band with its whole current, 226.7 mA at the 158.7 mW of its own whole run. Its
-own files show where that current enters the top's grid. In the top's run of r4, the current file lists 575 V6 via
-arrays between the band's M6 pin straps and the top's M7 straps inside ``u_band0``, and they carry 226.8 mA
-together, 8.5 to 10.0 mA for each of the 25 across pin straps of each supply. On each of those straps the current
-enters at one node, in the band's centre column (x 131.544 um for ``u_band0``), whose only resistors are the two M6
-pieces of the strap towards the nearest vias of the top::
+Sign-off's drop check loads each band with its whole current, 226.7 mA at the 158.7 mW of its own whole run, and
+draws it at the centre of each rectangle of the band's supply pins, as its own files show. In the top's run of r4
+the band's abstract drew each of its 25 across M6 pin straps of each supply as one rectangle. The current file
+listed 575 V6 via arrays between those straps and the top's M7 straps inside ``u_band0``, carrying 226.8 mA
+together, 8.5 to 10.0 mA for each strap, and on each strap the current entered at one node, in the band's centre
+column (x 131.544 um for ``u_band0``), whose only resistors were the two M6 pieces of the strap towards the top's
+nearest vias::
 
     M6,122.9240,107.2770,M6,131.5440,107.2770,2.488e-03
     M6,131.5440,107.2770,M6,133.7240,107.2770,6.350e-03
 
-The voltage file gives that node as the band's terminal (``u_band0,VDD,M1,131.5440,107.2770,0.662131``). Each
-strap's share thus runs along up to 8.6 um of M6, 0.288 um wide, before it reaches a via, and the check reads its
-worst drop there: 5.41% on VDD and 5.34% on VSS in r4 (5.73% and 4.72% in r3, with the same pattern). A band draws its current through every via between its own M5
-straps and those pin straps, one at each crossing, 5.4 um apart along each strap, so no such piece carries a
-strap's whole share. The rows stand in ``signoff/pending`` as tool items, and ``scripts/ir_spread.py`` stands in
-for that part of the check.
+The voltage file gave that node as the band's terminal (``u_band0,VDD,M1,131.5440,107.2770,0.662131``), and the
+check read its worst drop there: 5.41% on VDD and 5.34% on VSS in r4 (5.73% and 4.72% in r3). A band draws its
+current through every via between its own M5 straps and those pin straps, 5.4 um apart along each strap. The
+abstract now draws each pin strap as one rectangle for each such via (Floorplan, band power grid), and on the same
+routed top, whose DEF is the r4 file byte for byte, sign-off's check reads 1.43% on VDD and 1.49% on VSS (run r5),
+with the worst node of both supplies at the frequency loop's SRAM in the top's strip (``u_freq.u_state.u_macro``)
+and each band's terminal at most 2.14 mV (0.31%) from its rail on VDD and 1.73 mV on VSS::
+
+    drop/VDD: 1.4274 % (at most 2), 9.99 mV at u_freq.u_state.u_macro (5.3, 19.104)
+    drop/VSS: 1.4943 % (at most 2), 10.5 mV at u_freq.u_state.u_macro (5.3, 18.72)
+    u_band0,VDD,M1,131.1030,108.6710,0.697859 The rows that had stood in
+``signoff/pending`` as tool items are removed.
+
+``scripts/ir_spread.py`` splits that drop by load, as a cross-check of sign-off's figure and for the integration
+notes' drop budget: the drop of the top's own load from sign-off, and the drop of the bands' load spread over
+their pins from the project's own network.
 
 The script reads the routed top's DEF (its VDD and VSS wires and vias on M5 to M9), the band's abstract (its M6 pin
-straps, placed at each band's origin), the band's whole sign-off report (its verdict must be PASS, and its power
-gives the current) and the feed points of the top's sign-off configuration (the bumps). It builds a resistor
+straps, placed at each band's origin), the band's whole sign-off report (its verdict must be PASS or OPEN, its power check must
+have passed, and its power gives the current) and the feed points of the top's sign-off configuration (the bumps). It builds a resistor
 network: every strap is split at the vias that touch it, each piece weighs the sheet resistance of its layer times
 its length over its width, and each via array weighs one cut's resistance over its number of cuts. The sheet and
 cut resistances are those that sign-off's drop check gives the kit's layers (0.463 ohm a square on M5, 0.38 on M6
@@ -319,17 +330,18 @@ The top's cells are not in the network. Sign-off's drop check of the same routed
 (``signoff/scrx_top_own_load.toml``, the least power that the check takes for a macro) gives the drop of the top's
 own load, and the make target runs it first. The network is linear, so the two loads' drops add node by node, and
 the sum of the two worst drops bounds the drop under both. The script fails when that sum exceeds 2.0%, and on a
-missing or unread input, an own-load report that judged another DEF, a band report that is not PASS, a via or feed
+missing or unread input, an own-load report that judged another DEF, a band report that is neither PASS nor OPEN or whose power
+check did not pass, a via or feed
 point that lands on no strap of its net, a loaded strap that no via joins, loaded nodes that reach no feed point, a
 solve that does not converge in 50,000 iterations, or a drawn current that differs from the bands' total::
 
     make check-ir-spread
 
 It runs after ``make signoff``, since it needs the band's whole run, and not in CI. With ``--point`` the script
-loads each band as sign-off does, with an equal share at the node of each across pin strap in the band's centre
-column. On the r4 top that gives 42.2 mV on VDD at ``u_band0`` and 41.3 mV on VSS at ``u_band1`` and ``u_band3``,
-where sign-off read 37.9 mV and 37.4 mV on the same top with the top's own load added (run r4). The two solvers
-agree within about a tenth, so the difference between the figures is where the current enters.
+loads each band as sign-off did while each pin strap was one rectangle, with an equal share at the node of each
+across pin strap in the band's centre column. On the r4 top that gives 42.2 mV on VDD at ``u_band0`` and 41.3 mV on
+VSS at ``u_band1`` and ``u_band3``, where sign-off read 37.9 mV and 37.4 mV on the same top with the top's own load
+added (run r4). The two solvers agree within about a tenth.
 
 Results
 ~~~~~~~
@@ -466,10 +478,10 @@ Each line holds one view to another source:
 The check reads the GDS files with KLayout's Python module, so ``HANDOFF_PYTHON`` (``$PYTHON_EXE`` where it is
 set) must have it. It prints one line for each item, ends with ``N passed, M failed`` and exits with 1 on any
 failure. Findings that stand in the delivered views are listed in ``KNOWN`` at the head of the script with their
-cause, and the item fails if one of them is no longer found. The only one is the band's abstract, which leaves
-0.072 um open beside its pins: at ``rpt_frequency[1]`` and ``rpt_frequency[4]`` the M5 jogs of ``sym_index[0]``
-and ``sym_data[26]`` stand 0.024 um from the pin inside that opening. The top's abstract therefore opens one
-spacing of the layer, and its openings hold no other net's metal.
+cause, and the item fails if one of them is no longer found. The list is empty since run r4. Before, the band's
+abstract left 0.072 um open beside its pins, and at ``rpt_frequency[1]`` and ``rpt_frequency[4]`` the M5 jogs of
+``sym_index[0]`` and ``sym_data[26]`` stood 0.024 um from the pin inside that opening. Both abstracts now open one
+spacing of the layer (0.024 um), and their openings hold no other net's metal.
 
 On the views of run r3 the check passed 72 items in 28 s (run h1).
 

@@ -93,11 +93,10 @@ finding. The bench runs are described in :doc:`verification`.
        loaded.
      - high
      - The top's static drop analysis draws each band's power, taken from the band's own sign-off run on its sustained
-       workload with 2 mW for each SRAM (158.7 mW), and feeds the grid at the package's bumps. Sign-off applies it
-       at one node, the M6 supply pin nearest the band's centre, and reads 5.73% on VDD and 4.72% on VSS there,
-       which stands open as a tool item. The project's own check spreads each band's current over its 26 pin
-       straps of each supply: 1.59% on VDD and 1.89% on VSS with the top's own load.
-     - top sign-off ``ir``, run r3 (open, tool item); ``make check-ir-spread``, run r3
+       workload with 2 mW for each SRAM (158.7 mW), and feeds the grid at the package's bumps. Sign-off draws it
+       at the centre of each rectangle of the band's supply pins; the abstract draws one rectangle for each via of
+       the band's grid on its pin straps (see C2).
+     - top sign-off ``ir``, run r5; ``make check-ir-spread``, run r5
    * - S2
      - With a fixed loop gain, a remote with all 64 subcarriers moves its increment by 4f a round and oscillates, while
        a remote with one subcarrier converges.
@@ -134,16 +133,17 @@ finding. The bench runs are described in :doc:`verification`.
      - ``flow/strap_check.tcl`` in every flow run (fails on the r3 grid); the band's DRC draws of run r4 (see the
        run record)
    * - C2
-     - The top's drop check read 5.73% on VDD and 4.72% on VSS against 2.0%. Sign-off's own current file shows
-       that it loads each band at one node on each of its 25 across pin straps, all in the band's centre column, so
-       that each strap carries its share along thin M6 to the top's nearest vias. A band draws its current through
-       every via between its M5 straps and those pin straps.
+     - The top's drop check read 5.73% on VDD and 4.72% on VSS against 2.0% (5.41% and 5.34% in r4). Sign-off's own
+       current file shows that it loaded each band at one node on each of its 25 across pin straps, all in the
+       band's centre column, so that each strap carried its share along thin M6 to the top's nearest vias. It draws
+       a block's current at the centre of each pin rectangle, and the abstract drew each strap as one rectangle,
+       while a band draws its current through every via between its M5 straps and those pin straps.
      - high
-     - The drop rows stand as tool items with sign-off's lines quoted. ``scripts/ir_spread.py`` solves the top's
-       M5 to M9 grid with each band's current spread along its pin straps, adds sign-off's drop of the same top with
-       its own load alone, and holds the sum to 2.0%. Loaded as sign-off loads it, the same network reproduces
-       sign-off's figure.
-     - ``make check-ir-spread``, run r4
+     - The band's abstract draws each pin strap as one rectangle for each via of the band's grid, overlapping by
+       one via pitch so that the top's vias onto the pins keep their full width. On the same routed top sign-off's
+       check reads 1.43% on VDD and 1.49% on VSS, and the tool rows are removed. ``scripts/ir_spread.py`` splits the
+       drop between the top's own load and the bands' as a cross-check.
+     - top sign-off ``ir``, run r5; ``make check-ir-spread``, run r5
    * - C3
      - Two control mutants of the top survived because no top run wrote ``CONFIG`` during traffic: the interface
        did not say in which cycle a write reaches the lanes, so the model could not predict its effect on a burst.

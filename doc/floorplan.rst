@@ -232,7 +232,11 @@ Power grid
 
 The SRAMs' M4 supply stripes join the M5 straps that cross them. Signals use M2 to M5. The band's abstract blocks M1
 to M5 whole (M5 but for a 0.6 um strip at the south edge where the pins stand) and M6 only at the straps, which are its
-supply pins, so the top routes over the band on M6 and M7.
+supply pins, so the top routes over the band on M6 and M7. Each supply pin strap is drawn in the abstract as one
+rectangle for each via that joins the band's M5 straps (and the corner-turn banks' macro grids) to it, from the via
+before to the via after, so that a drop analysis at the top, which draws a block's current at the centre of each of
+its pin rectangles, finds it where the band's grid delivers it. The rectangles overlap by one via pitch, so that
+every M7 strap of the top crosses one of them whole and gets a via of full width.
 
 Top
 ---
@@ -339,13 +343,13 @@ top's own load on the same routed top, gave for each array (run r3):
      - 1.27%
      - 1.60%
 
-Sign-off draws each band's current, at the power of the band's own sign-off run, at one node on each of the band's
-across M6 pin straps, all in the band's centre column, and each SRAM's 2 mW at the centre of the macro on a single M4
-stripe. With the bands' load the top's check reads 5.73% on VDD and 4.72% on VSS at the bands' centres (run r3),
-nearly all of it along the pin straps between that column and the top's nearest vias. A band draws its current
-through the vias between its M5 straps and its pin straps along their whole length, so the figure is a tool item in
-``signoff/pending``, and the project's drop check with the bands' current spread over their pins stands in (Layout,
-scan and reset checks, drop under the bands' load). The SRAMs' point load set the grid over the top's SRAMs.
+Sign-off draws each band's current, at the power of the band's own sign-off run, at the centre of each rectangle of
+the band's supply pins, and each SRAM's 2 mW at the centre of the macro on a single M4 stripe. While the abstract
+drew each M6 pin strap as one rectangle, the band's whole current entered in its centre column, and the top's check
+read 5.73% on VDD and 4.72% on VSS there in r3 and 5.41% and 5.34% in r4, nearly all of it along the pin straps
+between that column and the top's nearest vias. With one rectangle for each via of the band's grid, the same
+routed top reads 1.43% on VDD and 1.49% on VSS (run r5), most of it the top's own load at its SRAMs (Layout, scan
+and reset checks, drop under the bands' load). The SRAMs' point load set the grid over the top's SRAMs.
 With one core strap at the macro's edge, the top's first routed grid dropped 57 mV (8.1%) there on VDD, nearly all
 of it along that stripe, so the SRAM grid now puts a VSS and VDD pair 0.096 um either side of the centre and eight
 more pairs across the macro. In the band, the context banks (16.72 um wide) sit under three pairs of the band's
@@ -502,7 +506,7 @@ The top is built on the views of the routed band, which ``make flow-band-views``
      - Contents
    * - ``scrx_band.lef``
      - abstract, M1 to M5 blocked whole (M5 but for the pin strip at the south edge), M6 only at the straps, which are
-       the supply pins
+       the supply pins, each drawn as one rectangle a via of the band's grid
    * - ``scrx_band_SS.lib``, ``scrx_band_TT.lib``, ``scrx_band_FF.lib``
      - timing model at each corner, with the band's insertion delay
    * - ``scrx_band.gds``, ``scrx_band.v``, ``scrx_band.spef``, ``scrx_band.sdc``
@@ -561,10 +565,9 @@ band's views, so the figures are estimates until sign-off confirms them.
    * - worst hold slack, extracted, SS and FF
      - +9.6 ps
      - +7.5 ps
-   * - sign-off's static drop, VDD and VSS (run r4)
-     - 0.78%, 0.65% (limit 1.0%)
-     - see the run record r4: sign-off loads each band in its centre column; the project's check with the bands'
-       load spread over their pins reads 1.77% and 1.81% (limit 2.0%)
+   * - sign-off's static drop, VDD and VSS (runs r4 and r5)
+     - 0.78%, 0.65% (limit 1.0%, r4)
+     - 1.43%, 1.49% (limit 2.0%, r5)
    * - run time, netlist to GDS, 8 threads
      - about 4 minutes
      - about 3 minutes
