@@ -266,8 +266,9 @@ prints the share of the band's area that lies in some checked window::
         --top build/signoff/scrx_top/drc --top-def build/flow/scrx_top/final.def
 
 It fails when a folder holds no window cuts or a cut holds no small shapes. It measures and does not judge, so it
-has no bad-input test: the markers are sign-off's. The runs that counted, and the shares, are in the run record
-r4. In r3 the band's draw covered 20.0% of the band, and with the top's draw over the four copies 58.6%.
+has no bad-input test: the markers are sign-off's. The runs that counted, and the shares, are in the run records
+r4 and r5: seven draws of the band and the top's draw cover 84.7% of the band (run r5). In r3 the band's draw
+covered 20.0% of the band, and with the top's draw over the four copies 58.6%.
 
 Supply bumps
 ------------

@@ -34,8 +34,8 @@ enter at the south-west corner beside ``rst_n`` and ``presetn``, and the slice's
 
 The port budgets do not count from the ``clk`` pin. The sample and symbol pins are timed against a register whose
 clock arrives at the mean clock arrival of the top's registers, which lies 504.8 ps after the ``clk`` pin at SS and
-289.5 ps at FF (run r4). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
-6.6 ps at SS (run r4). The budgets therefore assume that the front end's launch registers and the FEC's capture
+289.5 ps at FF (runs r4 and r5). Sign-off holds every port register within 37.0 ps of that mean, and the widest
+offset was 6.6 ps at SS (runs r4 and r5). The budgets therefore assume that the front end's launch registers and the FEC's capture
 registers are clocked at the same time as the slice's port registers. You must build the hub's tree so that the
 front end's and the FEC's clocks arrive with the same latency as the slice's port registers. The 300 ps of input
 delay and the 335 ps of output delay hold only when the two arrive together. The flat timing of the whole
@@ -124,13 +124,13 @@ mesh on either layer. Below M8 the top's M7 straps reach the bands' M6 supply pi
      - 158.6 mW (226.6 mA)
      - 1.0%
      - 0.78% on VDD, 0.65% on VSS (sign-off)
-     - r4
+     - r5
    * - ``scrx_top`` with its four bands
      - 665.2 mW, 30.9 mW of it the top's own
      - 2.0%
-     - 1.77% on VDD, 1.81% on VSS with each band's current spread over its pins (the project's drop check);
-       5.41% and 5.34% in sign-off, which loads each band in its centre column (open)
-     - r4
+     - 1.43% on VDD, 1.49% on VSS (sign-off), at the frequency loop's SRAM in the strip; each band's terminal
+       within 0.31% of its rail
+     - r5
 
 The ``workload`` run drives every band with continuous input. The drop budget of 3% per rail is split as 2.0% in the
 top and 1.0% in each band. The top's figures take the bumps as ideal supplies, and the band's its own supply pins, so
@@ -259,25 +259,18 @@ Open items
      - Figure
      - Run
    * - Band sign-off's ``rtl`` check left 2,192 registers without a partner, though every register keeps its RTL
-       name, and found 1,152 next states different behind them. It stands as a tool item; both equivalence proofs
-       of the routed band pass. The band's run therefore says FAIL, and the top's ``levels`` check fails with it.
+       name, and found 1,152 next states different behind them. The same check passes on the r3 layout with the
+       same RTL and synthesized netlist, and sign-off's ``equiv`` and the project's proof of the routed band
+       against the RTL both pass. It stands as a tool item, so the band's run says OPEN, and the top's ``levels``
+       item is open with it.
      - 1,152 of 16,816 registers
-     - r4
-   * - Top sign-off's static drop, which loads each band at one node on each of its pin straps, in its centre
-       column. It stands as a tool item, and the project's drop check with the current spread over the pins stands
-       in.
-     - 5.41% on VDD and 5.34% on VSS against 2.0%; 1.77% and 1.81% spread
-     - r4
+     - r5
    * - DRC of both levels ran on a sample of windows.
-     - band 73 of 364 in each of three draws, top 350 of 1,749; together they cover 72.2% of the band
-     - r4
+     - band 73 of 364 in each of seven draws, top 350 of 1,749; together they cover 84.7% of the band
+     - r5
    * - The top's timing models have no arcs on ``scan_in`` and ``scan_en``, because ``func`` cuts the scan inputs
        and holds ``scan_en``. Time the chains at the hub with the ``shift`` constraints.
      - 36 ``scan_in`` pins and ``scan_en`` without arcs, as the hand-off check expects
-     - h1
-   * - The band's abstract, as the top was built on it, leaves 0.072 um open beside each pin. Another net's M5 wire
-       stands inside that opening at two pins. The top's own abstract opens only one spacing.
-     - 0.024 um from ``rpt_frequency[1]`` and ``rpt_frequency[4]``; the top's LVS passed
      - h1
    * - The SRAM cells in both GDS files are empty.
      - 42 macros of 2 shapes
