@@ -302,15 +302,16 @@ nearest vias::
 The voltage file gave that node as the band's terminal (``u_band0,VDD,M1,131.5440,107.2770,0.662131``), and the
 check read its worst drop there: 5.41% on VDD and 5.34% on VSS in r4 (5.73% and 4.72% in r3). A band draws its
 current through every via between its own M5 straps and those pin straps, 5.4 um apart along each strap. The
-abstract now draws each pin strap as one rectangle for each such via (Floorplan, band power grid), and on the same
+abstract now draws each pin strap as one rectangle for each such via (Floorplan, band, power grid), and on the same
 routed top, whose DEF is the r4 file byte for byte, sign-off's check reads 1.43% on VDD and 1.49% on VSS (run r5),
 with the worst node of both supplies at the frequency loop's SRAM in the top's strip (``u_freq.u_state.u_macro``)
 and each band's terminal at most 2.14 mV (0.31%) from its rail on VDD and 1.73 mV on VSS::
 
     drop/VDD: 1.4274 % (at most 2), 9.99 mV at u_freq.u_state.u_macro (5.3, 19.104)
     drop/VSS: 1.4943 % (at most 2), 10.5 mV at u_freq.u_state.u_macro (5.3, 18.72)
-    u_band0,VDD,M1,131.1030,108.6710,0.697859 The rows that had stood in
-``signoff/pending`` as tool items are removed.
+    u_band0,VDD,M1,131.1030,108.6710,0.697859
+
+The rows that had stood in ``signoff/pending`` as tool items are removed.
 
 ``scripts/ir_spread.py`` splits that drop by load, as a cross-check of sign-off's figure and for the integration
 notes' drop budget: the drop of the top's own load from sign-off, and the drop of the bands' load spread over

@@ -170,6 +170,26 @@ explains its cause and fix.
      - 0 router, 0 beyond the stock rules
      - 526.176 x 328.32 um die
      - :doc:`r4_closure`
+   * - r5
+     - band
+     - ``make signoff`` from a clean clone, SIGNOFF OPEN (rtl, a tool item)
+     - +13.5 sign-off
+     - 0
+     - +8.9 sign-off
+     - 1
+     - 0
+     - 252.288 x 135.0 um die, 62.5% routed
+     - :doc:`r5_clean_build`
+   * - r5
+     - top
+     - ``make signoff`` from a clean clone, SIGNOFF OPEN (levels: the band's run)
+     - +31.7 sign-off
+     - 0
+     - +10.0 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 526.176 x 328.32 um die
+     - :doc:`r5_clean_build`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -185,4 +205,5 @@ are recorded in :doc:`h1_handoff`.
    r2_first_signoff
    r3_whole_signoff
    r4_closure
+   r5_clean_build
    h1_handoff

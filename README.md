@@ -9,48 +9,48 @@ subcarrier-to-remote map and an APB3 port.
 
 ![The top level, routed: four bands in a 2x2 array above the south strip](doc/images/scrx_top_routed.png)
 
-The design is **not signed off**. Run r4 met both outline goals (the band 34,059 um2 against 34,100, the top
-172,754 um2 against 173,500) and removed the cause of r3's DRC fault at the band's SRAM pin edges. The band's
-whole run passes 28 checks and fails only sign-off's `rtl` check, which left 2,192 registers without a partner
-although every register keeps its RTL name. The same synthesized netlist, with the same register names, passed
-that check in r3, and both the sign-off's `equiv` proof and the project's own proof of the routed band against
-the RTL pass, so the item now stands as a tool item in `signoff/pending`. It was added after the band's run had
-started, so that run still says FAIL. The top's whole run on this band passes 28 checks, DRC included with no marker beyond the stock rules, leaves the drop check open on its tool items, and fails `levels`, because the band's run says FAIL. The RTL is frozen at commit
+The design is **not signed off**. `make signoff` from a clean clone (run r5) gives SIGNOFF OPEN at both levels, with
+a single open item: sign-off's `rtl` check of the band, which leaves 2,192 registers without a partner although
+every register keeps its RTL name. The same check passes on the r3 layout with the same RTL, configuration and
+synthesized netlist, and sign-off's own `equiv` proves the r5 band's final netlist equal to that synthesized
+netlist, so the item stands in `signoff/pending` as a tool item. The top's `levels` item is open with it, because
+a top whose band is open stays open. Every other check passes at both levels: timing in both modes at every
+corner, DRC and LVS, the static drop, both outline goals, power, coverage and mutants. The RTL is frozen at commit
 `8529a80`; see the RTL freeze section of the specification.
 
-Sign-off's drop check loads each band on the top's grid at one node on each of its 25 supply pin straps, all in
-the band's centre column, as its own current file shows, and both drop figures of the top lie at such nodes: 5.41%
-on VDD and 5.34% on VSS. A band draws its current through the vias between its own straps and its pin straps
-along their whole length. The drop rows are therefore tool items, and the project's drop check stands in
-(`make check-ir-spread`, described in the project's checks under drop under the bands' load): with each band's
-current spread over its pins, and sign-off's drop of the top's own load added, the top drops 1.77% on VDD and
-1.81% on VSS.
+The top's static drop passes sign-off's own check since r5 (1.43% on VDD and 1.49% on VSS against 2.0%). The drop
+check draws a block's current at the centre of each rectangle of its supply pins, and the band's abstract had drawn
+each M6 pin strap as one rectangle, so that each band's whole current entered in its centre column (5.41% and
+5.34% in r4). The abstract now draws one rectangle for each via of the band's grid on its pin straps, and the
+top's layout is unchanged by it.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | sign-off setup slack: band +13.5 ps, top +31.7 ps | r4 |
-| hold, every corner and mode | no negative slack | sign-off hold slack: band +8.9 ps, top +10.0 ps | r4 |
-| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +13.9 ps, hold +8.9 ps; port-register skew 5.2 ps at SS | r4, `make check-flat-timing` |
-| throughput per band | 16 symbols per 20 cycles | 16.00 at every band | bench `workload`, both levels |
+| clock at SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | sign-off setup slack: band +13.5 ps, top +31.7 ps | r5 |
+| hold, every corner and mode | no negative slack | sign-off hold slack: band +8.9 ps, top +10.0 ps | r5 |
+| flat timing of the die | no negative slack, both modes, SS and FF | met: setup +13.9 ps, hold +8.9 ps (FF); port registers within 5.2 ps of their mean clock arrival at SS | r5, `make check-flat-timing` |
+| throughput per band | 16 symbols per 20 cycles | 16.00 at every band | r5, bench `workload`, both levels |
 | context fetch | within 6 cycles | 4 cycles | assertion in `band_ctx`, every bench run |
 | error report to new increment | within 12 cycles | 9, or 12 with four bands at once | assertion in `scrx_top`, every bench run |
-| band cells | 74,000 planned | 109,569 synthesized, 117,541 routed | r4 |
-| top cells (own) | 28,000 planned | 11,265 synthesized, 16,683 routed | r4 |
-| SRAM macros | 34 to 42 | 42 placed | r4 |
-| withdrawn 64x256 shape | none | none in the release, a netlist, a DEF or a GDS | CI, r4 |
-| partition utilization | 62% routed | 62.5% routed | r4 |
-| outline goals | band at most 34,100 um2, top at most 173,500 um2 | band 34,059 um2, top 172,754 um2 | r4 |
-| channels between partitions | at most 12 um | 10.8 um | r4 |
-| outline | near 1.6:1, long edge south | 526.176 x 328.32 um (1.60:1) | r4 |
-| SLVT share | at most 25% | band 8.2%, top 12.6% | r4 |
-| signal layers | M1-M5 band, M1-M7 top | as required; sign-off routing check passes | r4 |
-| port budgets and port-register skew | 300 ps in, 335 ps out, within 5% | met; skew band 13.6 ps, top 6.6 ps | r4 |
-| static IR drop | 1.0% band, 2.0% top | band 0.78% and 0.65%; top 1.77% and 1.81% by the project's check with the bands' load spread over their pins (sign-off, with each band loaded in its centre column: 5.41% and 5.34%) | r4, open as a tool item |
-| coverage | 90% of lines and branches | band 100% and 100%, top 99.4% and 99.1% | r4 |
-| mutants | 85% of 30, 70% of 20 in control | band 28 and 20, top 30 and 19 | r4 |
-| sign-off | SIGNOFF PASS at both levels | band SIGNOFF FAIL on `rtl` (a tool item since); top SIGNOFF FAIL on `levels` (the band's run), open on drop | r4 |
+| cells, the whole slice | about 324,000 (four bands of 74,000 and a top of 28,000) | 447,761 logic cells in all levels (sign-off's figure): four bands of 109,128 and the top's own 11,249 | r5 |
+| band cells | 74,000 planned; corrected to about 110,000 after the first synthesis (run s1), because each lane's filter, tap update and rotations are inherent at 24 filter products a cycle, and one lane cannot reach 16 symbols per 20 cycles | 109,569 synthesized, 117,541 placed | r5 |
+| top cells (own) | 28,000 planned; not corrected: the first synthesis gave 9,371 (run s1), and 11,265 once the loop's wide adds were sliced for the clock (run s2) | 11,259 synthesized, 16,683 placed | r5 |
+| SRAM macros | 34 to 42 | 42 placed | r5 |
+| withdrawn 64x256 shape | none | none in the release, a netlist, a DEF or a GDS | CI, r5 |
+| partition utilization | 62% routed | 62.5% routed | r5 |
+| outline goals | band at most 34,100 um2, top at most 173,500 um2 | band 34,059 um2, top 172,754 um2 | r5 |
+| channels between partitions | at most 12 um | 10.8 um | r5 |
+| outline | near 1.6:1, long edge south | 526.176 x 328.32 um (1.60:1) | r5 |
+| SLVT share | at most 25% | band 8.2%, top 12.6% | r5 |
+| signal layers | M1-M5 band, M1-M7 top | as required; sign-off routing check passes | r5 |
+| port budgets and port-register skew | 300 ps in, 335 ps out, within 5% | met; skew band 13.6 ps, top 6.6 ps | r5 |
+| static IR drop | 1.0% band, 2.0% top | band 0.78% and 0.65%, top 1.43% and 1.49% (VDD and VSS, sign-off) | r5 |
+| coverage | 90% of lines and branches | band 100% and 100%, top 99.4% and 99.1% | r5 |
+| mutants | 85% of 30, 70% of 20 in control | band 28 and 20, top 30 and 19 | r5 |
+| DRC and LVS | no error beyond a stock block's | pass at both levels, on sign-off's sample of windows | r5 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels, on the band's `rtl` tool item alone | r5 |
 
 Each run is recorded in the run table under `runs/`, with its cause, fix and report excerpts, and sign-off's figures
 of the whole runs are in `runs/signoff.csv`.
@@ -70,8 +70,9 @@ ready run side by side within a budget of 16 cores (`scripts/ci.py`). It ends wi
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off's whole run at the band and then
 at the top, and then the project's own checks: the withdrawn-shape, chip-target, supply-bump, four-state reset,
-scan-shift, drop-under-the-bands'-load and flat-timing scripts. It takes about three and a half hours on this machine (in run r4 the
-band's run took 104 minutes on 3 cores and the top's 101 minutes on 10 cores, both beside other runs) and runs outside CI. Its failures are the next work.
+scan-shift, drop-split and flat-timing scripts. It took 4 hours 21 minutes in run r5 (13 minutes to build both levels,
+92 minutes for the band's run on 3 cores, 108 minutes for the top's on 8, 48 minutes for the own checks, beside other
+runs) and runs outside CI. Both whole runs write their figures to `runs/signoff.csv`.
 
 `make handoff` writes the views that chip integration receives (GDS, abstract LEF, Liberty at SS, TT and FF,
 netlist, SPEF and the SDC of each mode for both levels, the south pin order, the SRAM release script and a
