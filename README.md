@@ -9,8 +9,9 @@ subcarrier-to-remote map and an APB3 port.
 
 ![The top level, routed: four bands in a 2x2 array above the south strip](doc/images/scrx_top_routed.png)
 
-The design is **not signed off**. `make signoff` from a clean clone (run r5) gives SIGNOFF OPEN at both levels, with
-a single open item: sign-off's `rtl` check of the band, which leaves 2,192 registers without a partner although
+The design is **not signed off**. `make signoff` from a clean clone of commit `36ea22f` (run r5; the clone was moved
+to `9b34d8e` during the run by commits that change nothing the build reads) gives SIGNOFF OPEN at both levels, on a
+single cause: sign-off's `rtl` check of the band, which leaves 2,192 registers without a partner although
 every register keeps its RTL name. The same check passes on the r3 layout with the same RTL, configuration and
 synthesized netlist, and sign-off's own `equiv` proves the r5 band's final netlist equal to that synthesized
 netlist, so the item stands in `signoff/pending` as a tool item. The top's `levels` item is open with it, because
