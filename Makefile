@@ -8,6 +8,10 @@ MUTANT_CORES ?= 8
 # the top's ran on eight in run r3, most of it in DRC, whose windows run side by side
 WHOLE_CORES ?= 3
 TOP_WHOLE_CORES ?= 8
+# The own checks that read sign-off's whole runs read them here
+WHOLE_OUT ?= build/signoff
+# Sign-off's whole runs under the release bars, one folder a level
+RELEASE_OUT = build/signoff/release
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include tools/tools.mk
@@ -17,7 +21,7 @@ include tools/handoff.mk
 .PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-placed \
         early-placed-band early-placed-top signoff-layout-band signoff-layout-top \
         check-withdrawn check-withdrawn-layout check-floorplan signoff-layout check-targets check-reset \
-        check-scan check-scan-top check-bumps check-ir-spread check-flat-timing check-handoff flow pictures signoff clean
+        check-scan check-scan-top check-bumps check-ir-spread check-flat-timing check-handoff flow pictures signoff signoff-release clean
 
 all: flow
 
@@ -105,7 +109,7 @@ check-bumps:
 # a cross-check of sign-off's drop check of the top, which loads both
 IR_OWN = build/signoff/ir_own/scrx_top
 IR_SPREAD = $(PYTHON) scripts/ir_spread.py --def $(TOP_RESULTS)/6_final.def --band-lef build/views/scrx_band/scrx_band.lef \
-  --band-report build/signoff/scrx_band/report.json --own-report $(IR_OWN)/report.json
+  --band-report $(WHOLE_OUT)/scrx_band/report.json --own-report $(IR_OWN)/report.json
 check-ir-spread:
 	$(SIGNOFF) run signoff/scrx_top_own_load.toml --only ir -j $(SIGNOFF_CORES) --out $(IR_OWN)
 	$(IR_SPREAD) --config signoff/scrx_top.toml
@@ -115,13 +119,14 @@ check-ir-spread:
 	$(IR_SPREAD) --config signoff/scrx_top.toml --band-report tests/checks/band_report_fail.json; test $$? -eq 1
 
 # Flat timing of the die from both levels' whole sign-off runs
+FLAT_WHOLE = --band $(WHOLE_OUT)/scrx_band --top $(WHOLE_OUT)/scrx_top
 check-flat-timing:
-	$(FLAT_TIMING)
+	$(FLAT_TIMING) $(FLAT_WHOLE)
 	@echo "check-flat-timing: the check must fail on constraints that the die can't meet"
-	$(FLAT_TIMING) --sdc tests/checks/flat_timing_bad.sdc --modes func --corners SS --out build/flat/bad; \
+	$(FLAT_TIMING) $(FLAT_WHOLE) --sdc tests/checks/flat_timing_bad.sdc --modes func --corners SS --out build/flat/bad; \
 	  test $$? -ne 0 && grep -q '^FAIL  func SS: setup_wns_ps -' build/flat/bad/summary.txt
 	@echo "check-flat-timing: the check must fail on port registers far from their mean clock arrival"
-	$(FLAT_TIMING) --sdc tests/checks/port_skew_bad.sdc --modes func --corners SS --out build/flat/bad_skew; \
+	$(FLAT_TIMING) $(FLAT_WHOLE) --sdc tests/checks/port_skew_bad.sdc --modes func --corners SS --out build/flat/bad_skew; \
 	  test $$? -ne 0 && grep -q '^FAIL  func SS: port registers within' build/flat/bad_skew/summary.txt
 
 check-reset:
@@ -170,6 +175,19 @@ signoff: release vectors flow
 	$(SIGNOFF) run signoff/scrx_top.toml -j $(TOP_WHOLE_CORES) --record || touch build/signoff/whole.failed
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 	test ! -e build/signoff/whole.failed
+
+# Release: sign-off's whole runs under the release bars, band first, each in a folder of
+# its own beside those of make signoff, then the own checks on these runs. An open item
+# fails here.
+signoff-release: release vectors flow
+	mkdir -p $(RELEASE_OUT)
+	rm -f $(RELEASE_OUT)/whole.failed
+	$(SIGNOFF) run signoff/scrx_band.toml --release -j $(WHOLE_CORES) --record --out $(RELEASE_OUT)/scrx_band \
+	  || touch $(RELEASE_OUT)/whole.failed
+	$(SIGNOFF) run signoff/scrx_top.toml --release -j $(TOP_WHOLE_CORES) --record --out $(RELEASE_OUT)/scrx_top \
+	  || touch $(RELEASE_OUT)/whole.failed
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) WHOLE_OUT=$(RELEASE_OUT)
+	test ! -e $(RELEASE_OUT)/whole.failed
 
 clean:
 	rm -rf build/ci build/signoff build/synth build/flow build/release tb/vectors
