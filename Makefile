@@ -182,9 +182,9 @@ signoff: release vectors flow
 signoff-release: release vectors flow
 	mkdir -p $(RELEASE_OUT)
 	rm -f $(RELEASE_OUT)/whole.failed
-	$(SIGNOFF) run signoff/scrx_band.toml --release -j $(WHOLE_CORES) --record --out $(RELEASE_OUT)/scrx_band \
+	$(SIGNOFF) run signoff/scrx_band.toml --release -j $(WHOLE_CORES) --out $(RELEASE_OUT)/scrx_band \
 	  || touch $(RELEASE_OUT)/whole.failed
-	$(SIGNOFF) run signoff/scrx_top.toml --release -j $(TOP_WHOLE_CORES) --record --out $(RELEASE_OUT)/scrx_top \
+	$(SIGNOFF) run signoff/scrx_top.toml --release -j $(TOP_WHOLE_CORES) --out $(RELEASE_OUT)/scrx_top \
 	  || touch $(RELEASE_OUT)/whole.failed
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) WHOLE_OUT=$(RELEASE_OUT)
 	test ! -e $(RELEASE_OUT)/whole.failed
