@@ -18,8 +18,9 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-placed \
-        early-placed-band early-placed-top signoff-layout-band signoff-layout-top \
+.PHONY: all ci release vectors unit bench signoff-function signoff-mutants early-synth early-synth-band early-synth-top early-placed \
+        early-placed-band early-placed-top signoff-layout-band signoff-layout-band-drawn signoff-layout-band-constraints \
+        signoff-layout-band-slack signoff-layout-top \
         check-withdrawn check-withdrawn-layout check-floorplan signoff-layout check-targets check-reset \
         check-scan check-scan-top check-bumps check-ir-spread check-flat-timing check-handoff flow pictures signoff signoff-release clean
 
@@ -62,9 +63,11 @@ signoff-mutants: vectors
 	$(SIGNOFF) run signoff/scrx_top.toml --only mutants -j $(MUTANT_CORES) --out build/signoff/mutants/scrx_top
 
 # Early sign-off: constraints on the synthesized and the placed levels
-early-synth: synth
+early-synth: early-synth-band early-synth-top
+early-synth-band: synth
 	$(SIGNOFF) run signoff/scrx_band.toml --early build/synth/scrx_band/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/early_synth/scrx_band
+early-synth-top: synth
 	$(SIGNOFF) run signoff/scrx_top.toml --early build/synth/scrx_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/early_synth/scrx_top
 
@@ -89,8 +92,16 @@ check-withdrawn-layout:
 # Sign-off's layout and timing checks on each routed level; misses stand in signoff/pending
 SIGNOFF_LAYOUT = placement,macros,grid,routing,constrained,sdc,exceptions,slack
 signoff-layout: signoff-layout-band signoff-layout-top
-signoff-layout-band:
-	$(SIGNOFF) run signoff/scrx_band.toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/layout/scrx_band
+# The band's subset in three runs that CI starts side by side, each in its own folder:
+# the layout's own checks, the constraint checks, which take longest, and the slack
+signoff-layout-band: signoff-layout-band-drawn signoff-layout-band-constraints signoff-layout-band-slack
+signoff-layout-band-drawn:
+	$(SIGNOFF) run signoff/scrx_band.toml --only placement,macros,grid,routing -j 2 --out build/signoff/layout/scrx_band_drawn
+signoff-layout-band-constraints:
+	$(SIGNOFF) run signoff/scrx_band.toml --only constrained,sdc,exceptions -j $(SIGNOFF_CORES) \
+	  --out build/signoff/layout/scrx_band_constraints
+signoff-layout-band-slack:
+	$(SIGNOFF) run signoff/scrx_band.toml --only slack -j $(SIGNOFF_CORES) --out build/signoff/layout/scrx_band_slack
 signoff-layout-top:
 	$(SIGNOFF) run signoff/scrx_top.toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/layout/scrx_top
 

@@ -15,22 +15,25 @@ LOGS = ROOT / "build" / "ci"
 # takes. Steps whose inputs are ready run side by side within the core budget. The
 # function checks stay in one line of steps, because each writes the bench vectors
 # again. The top's early run on its synthesized netlist reads the band's timing
-# views once they exist, so it runs before the flow starts to write them.
+# views once they exist, so it runs before the flow starts to write them; the
+# band's runs beside the flow.
 STEPS = [
     ("release", "derive the SRAM release", [], 1),
     ("vectors", "write the bench vectors from the reference model", ["release"], 1),
     ("synth", "synthesize both levels", ["release"], 4),
     ("unit", "unit tests against the reference model", ["vectors"], 1),
-    ("early-synth", "early sign-off on each synthesized level", ["synth"], 4),
-    ("flow", "both levels through detailed routing at full size", ["early-synth"], 8),
+    ("early-synth-top", "early sign-off on the synthesized top", ["synth"], 4),
+    ("flow", "both levels through detailed routing at full size", ["early-synth-top"], 8),
+    ("early-synth-band", "early sign-off on the synthesized band", ["synth"], 4),
     ("signoff-function", "sign-off lock, design and bench at both levels", ["unit"], 4),
     ("signoff-mutants", "sign-off mutants at both levels", ["signoff-function"], 8),
     ("equivalence", "prove each synthesized level equal to its RTL", ["synth"], 1),
     ("check-withdrawn", "no withdrawn SRAM shape in the release or a netlist", ["equivalence"], 1),
     ("check-reset", "no unknown control output after reset, four-state", ["synth"], 1),
+    ("signoff-layout-band-constraints", "sign-off constraint checks on the routed band", ["flow"], 4),
+    ("signoff-layout-band-slack", "sign-off slack on the routed band", ["flow"], 4),
+    ("signoff-layout-band-drawn", "sign-off placement, macros, grid and routing on the routed band", ["flow"], 2),
     ("signoff-layout-top", "sign-off placement, macros, grid, routing, constraints and slack on the routed top",
-     ["flow"], 4),
-    ("signoff-layout-band", "sign-off placement, macros, grid, routing, constraints and slack on the routed band",
      ["flow"], 4),
     ("early-placed-band", "early sign-off on the placed band", ["flow"], 4),
     ("early-placed-top", "early sign-off on the placed top", ["flow"], 4),
