@@ -154,6 +154,8 @@ flow-pictures:
 	  --out $(FLOW_BUILD)/pictures/scrx_top_placed.png
 	$(if $(wildcard $(TOP_RESULTS)/6_final.def),$(PICTURE) --def $(TOP_RESULTS)/6_final.def --lef $(VIEW_LEFS) \
 	  $(TOP_BAND_LEF) --width 2400 --out $(FLOW_BUILD)/pictures/scrx_top_routed.png)
+	$(if $(wildcard $(TOP_RESULTS)/6_final.def),$(PICTURE) --def $(TOP_RESULTS)/6_final.def --lef $(VIEW_LEFS) \
+	  $(TOP_BAND_LEF) --width 800 --out $(FLOW_BUILD)/pictures/scrx_top_small.png)
 
 # Flat timing of the die from each level's sign-off outputs, in the layout tool. Its
 # warning LPN-0068, that the design is linked from Liberty alone, is expected.
