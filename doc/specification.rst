@@ -237,3 +237,4 @@ rebuilds the frozen design unchanged. The routed dies are 252.288 x 135.0 um for
    verification
    integration
    design_review
+   release

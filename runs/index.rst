@@ -190,6 +190,26 @@ explains its cause and fix.
      - 0 router, 0 beyond the stock rules
      - 526.176 x 328.32 um die
      - :doc:`r5_clean_build`
+   * - r6
+     - band
+     - release build from a clean clone, ``signoff run --release``: SIGNOFF FAIL (rtl, a tool item)
+     - +13.5 sign-off
+     - 0
+     - +8.9 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 252.288 x 135.0 um die, 62.5% routed
+     - :doc:`r6_release`
+   * - r6
+     - top
+     - release build from a clean clone, ``signoff run --release``: SIGNOFF FAIL (levels: the band's run)
+     - +31.7 sign-off
+     - 0
+     - +10.0 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 526.176 x 328.32 um die
+     - :doc:`r6_release`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -206,4 +226,5 @@ are recorded in :doc:`h1_handoff`.
    r3_whole_signoff
    r4_closure
    r5_clean_build
+   r6_release
    h1_handoff
