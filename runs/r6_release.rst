@@ -57,8 +57,12 @@ the bits of three arrays, which the check's reading of the RTL names with one in
 
 Behind them 1,152 next states stay unmatched (the lanes' ``complex_i`` and ``complex_q``, 480, the branches'
 ``branch``, 576, and the transforms' even and odd values, 96), and 641 are undecided. Synthesis did not move or recode
-these registers, so ``[[retimed]]`` does not describe them, and the design keeps its RTL names. The row stays a tool
-item, and at a release an open item fails.
+these registers, so ``[[retimed]]`` does not describe them, and the design keeps its RTL names.
+
+Two more runs of the same check with ``--seed 2`` and ``--seed 3`` (4 cores each, side by side after the release
+runs, 1,250 s and 1,077 s) gave the same result: the same 2,192 registers without a partner on each side and the
+same 1,152 next states different. The outcome on this layout does not follow the draw of random stimulus. The row
+stays a tool item, and at a release an open item fails.
 
 Band (r6, release bars)
 -----------------------
