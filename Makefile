@@ -126,8 +126,8 @@ check-ir-spread:
 	$(IR_SPREAD) --config signoff/scrx_top.toml
 	@echo "check-ir-spread: the check must fail when one bump feeds each supply"
 	$(IR_SPREAD) --config tests/checks/corner_bumps_top.toml; test $$? -eq 1
-	@echo "check-ir-spread: the check must fail on a band report that says FAIL"
-	$(IR_SPREAD) --config signoff/scrx_top.toml --band-report tests/checks/band_report_fail.json; test $$? -eq 1
+	@echo "check-ir-spread: the check must fail on a band report whose power check failed"
+	$(IR_SPREAD) --config signoff/scrx_top.toml --band-report tests/checks/band_report_power_fail.json; test $$? -eq 1
 
 # Flat timing of the die from both levels' whole sign-off runs
 FLAT_WHOLE = --band $(WHOLE_OUT)/scrx_band --top $(WHOLE_OUT)/scrx_top

@@ -190,10 +190,10 @@ def read_band_power(path):
         report = json.loads(path.read_text())
     except (OSError, json.JSONDecodeError) as error:
         stop(f"the band's sign-off report {path} can't be read: {error}")
-    # OPEN means that everything that failed stands on the pending list; the power
-    # figure is then still the band's own, provided that its power check passed.
-    if report.get("verdict") not in ("PASS", "OPEN"):
-        stop(f"the band's sign-off report {path} says {report.get('verdict')}, neither PASS nor OPEN")
+    # Take the band's power whatever the verdict, as long as its own power check
+    # passed: a release run fails on any open item, and the figure stays the band's.
+    if report.get("verdict") not in ("PASS", "OPEN", "FAIL"):
+        stop(f"the band's sign-off report {path} has no verdict that a whole run gives")
     if report.get("checks", {}).get("power", {}).get("status") != "pass":
         stop(f"the band's sign-off report {path} has no passed power check")
     power = report.get("figures", {}).get("power_mw")
