@@ -332,8 +332,8 @@ The top's cells are not in the network. Sign-off's drop check of the same routed
 (``signoff/scrx_top_own_load.toml``, the least power that the check takes for a macro) gives the drop of the top's
 own load, and the make target runs it first. The network is linear, so the two loads' drops add node by node, and
 the sum of the two worst drops bounds the drop under both. The script fails when that sum exceeds 2.0%, and on a
-missing or unread input, an own-load report that judged another DEF, a band report that is neither PASS nor OPEN or whose power
-check did not pass, a via or feed
+missing or unread input, an own-load report that judged another DEF, a band report whose power check did not pass
+(whatever its verdict, since a release run says FAIL on any open item), a via or feed
 point that lands on no strap of its net, a loaded strap that no via joins, loaded nodes that reach no feed point, a
 solve that does not converge in 50,000 iterations, or a drawn current that differs from the bands' total::
 
@@ -463,9 +463,11 @@ Each line holds one view to another source:
      - the generated south order of the top and spine order of the band, against the pins' positions in the
        abstracts
    * - timing models
-     - the netlist's ports, the library name and nominal voltage of each corner, arcs to a clock on every port but
-       those that the constraints cut or hold, the clock tree paths on the clocks, and a clock-to-output that falls
-       from SS to TT to FF, which fails when a view took another corner's libraries
+     - the presence of each mode's model at each corner, the netlist's ports, the library name and nominal voltage
+       of each corner, arcs to a clock on every port but those that the constraints cut or hold, the clock tree
+       paths on the clocks, and a clock-to-output that falls from SS to TT to FF, which fails when a view took
+       another corner's libraries. In the ``shift`` models every scan input and ``scan_en`` must have setup and
+       hold arcs and every scan output a clock-to-output arc, each against the clock of its chain
    * - constraints
      - the clock period and the value of ``scan_en`` in each mode, a driving cell without a library on every input,
        no ``source`` of the sign-off helper, and every port and reference register found in the netlist
@@ -528,11 +530,16 @@ Each check was seen to fail on an input that breaks it. The inputs are kept in `
    * - ``ir_spread.py``
      - ``tests/checks/corner_bumps_top.toml``, one feed point of each supply in the die's south-west corner
      - the bands' load drops 3,205 mV on VDD and 2,851 mV on VSS, against 2.0% with the own load, exit 1
+   * - ``ir_spread.py``
+     - ``tests/checks/band_report_power_fail.json``, a band report whose power check failed
+     - the band's sign-off report has no passed power check, exit 1
    * - ``check_handoff.py``
-     - a hard-linked copy of ``build/handoff`` whose top abstract lacks the ``rst_n`` pin and whose manifest lacks
-       the row of ``scrx_band_TT.lib``, made by ``make check-handoff``
-     - the manifest misses a view, lists the folder wrongly and has a wrong digest, and the abstract's pins differ
-       from the netlist in ``rst_n``: 68 passed, 4 failed
+     - a hard-linked copy of ``build/handoff`` whose top abstract lacks the ``rst_n`` pin, whose manifest lacks
+       the row of ``scrx_band_TT.lib``, which lacks ``scrx_band_shift_FF.lib``, and whose
+       ``scrx_top_shift_SS.lib`` has no timing groups on its scan pins, made by ``make check-handoff``
+     - the manifest misses a view, lists the folder wrongly and has wrong digests, the abstract's pins differ
+       from the netlist in ``rst_n``, the band's ``shift`` model at FF is missing, and the top's ``shift`` model
+       at SS has no arcs on its 73 scan ports: 97 passed, 9 failed on the layouts of run r6
 
 To repeat the first and the last::
 
