@@ -14,6 +14,7 @@ handoff_cells = $(foreach vt,L R SL,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/asap7s
 handoff_band_libs = $(call handoff_cells,$(1)) $(FLOW_PLATFORM)/lib/NLDM/fakeram7_128x64.lib \
   $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 handoff_top_libs = $(call handoff_band_libs,$(1)) $(HANDOFF_VIEWS)/scrx_band_$(1).lib
+handoff_top_shift_libs = $(call handoff_band_libs,$(1)) $(HANDOFF)/scrx_band/scrx_band_shift_$(1).lib
 
 # One session of a script in scripts/, its log kept in the work folder
 handoff_tcl = sh $(FLOW_ROOT)/tools/layout_tcl.sh $(FLOW_ROOT)/scripts/$(1).tcl >$(HANDOFF_WORK)/$(2).log 2>&1 \
@@ -25,11 +26,14 @@ handoff_sdc = HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF
   HANDOFF_LIBS_FF='$(call handoff_$(5)_libs,FF)' HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(4).sdc \
   $(call handoff_tcl,handoff_sdc,$(1)_$(4))
 
-# The top's timing model at one corner, from its func constraints
-handoff_liberty = HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/6_final.spef \
-  HANDOFF_SDC=$(HANDOFF)/scrx_top/scrx_top_func.sdc HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/scrx_top_views.sdc \
-  HANDOFF_LIBS='$(call handoff_top_libs,$(1))' HANDOFF_LIBRARY=scrx_top_$(1) \
-  HANDOFF_OUT=$(HANDOFF)/scrx_top/scrx_top_$(1).lib $(call handoff_tcl,handoff_liberty,scrx_top_$(1))
+# One timing model from the constraints of one mode that the hand-off wrote: level, database folder,
+# mode, libraries of one corner, and the library's name, which is also the file's. The shift model
+# leaves out the case analysis on scan_en, which holds it at 1 in shift, so that scan_en keeps its
+# arcs to the registers and clock gates.
+handoff_liberty = HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(3).sdc \
+  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)_$(3)_views.sdc HANDOFF_FREE_PORTS='$(if $(filter shift,$(3)),scan_en)' \
+  HANDOFF_LIBS='$(4)' HANDOFF_LIBRARY=$(5) HANDOFF_OUT=$(HANDOFF)/$(1)/$(5).lib \
+  $(call handoff_tcl,handoff_liberty,$(5))
 
 # What the hand-off reads: both routed levels and the band's views that the top was built on
 HANDOFF_INPUTS = $(foreach kind,odb v spef gds,$(HANDOFF_BAND)/6_final.$(kind) $(HANDOFF_TOP)/6_final.$(kind)) \
@@ -64,9 +68,16 @@ handoff: build/release/withdrawn.txt
 	$(call handoff_sdc,scrx_band,$(HANDOFF_BAND),$(BAND_SDC),func,band)
 	$(call handoff_sdc,scrx_band,$(HANDOFF_BAND),$(BAND_SDC),shift,band)
 	@echo "handoff: timing models of the top, one session a corner"
-	$(call handoff_liberty,SS)
-	$(call handoff_liberty,TT)
-	$(call handoff_liberty,FF)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),func,$(call handoff_top_libs,SS),scrx_top_SS)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),func,$(call handoff_top_libs,TT),scrx_top_TT)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),func,$(call handoff_top_libs,FF),scrx_top_FF)
+	@echo "handoff: shift timing models of the band, then of the top on them, one session a corner"
+	$(call handoff_liberty,scrx_band,$(HANDOFF_BAND),shift,$(call handoff_band_libs,SS),scrx_band_shift_SS)
+	$(call handoff_liberty,scrx_band,$(HANDOFF_BAND),shift,$(call handoff_band_libs,TT),scrx_band_shift_TT)
+	$(call handoff_liberty,scrx_band,$(HANDOFF_BAND),shift,$(call handoff_band_libs,FF),scrx_band_shift_FF)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),shift,$(call handoff_top_shift_libs,SS),scrx_top_shift_SS)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),shift,$(call handoff_top_shift_libs,TT),scrx_top_shift_TT)
+	$(call handoff_liberty,scrx_top,$(HANDOFF_TOP),shift,$(call handoff_top_shift_libs,FF),scrx_top_shift_FF)
 	@echo "handoff: pin order and SRAM release"
 	python3 $(FLOW_ROOT)/scripts/pin_order.py --interface $(FLOW_ROOT)/doc/interface/top.rst --out $(HANDOFF)/pin_order
 	cp $(FLOW_ROOT)/scripts/derive_release.py $(FLOW_ROOT)/scripts/check_withdrawn.py build/release/withdrawn.txt \
