@@ -154,14 +154,18 @@ check-scan-top:
 # Hand-off views against each other and the layout, from make handoff
 check-handoff:
 	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF)
-	@echo "check-handoff: the check must fail on a hand-off that lacks a pin and a listed view"
+	@echo "check-handoff: the check must fail on a hand-off that lacks a pin, a listed view, a shift view and the scan arcs of another"
 	rm -rf $(HANDOFF)_bad
 	cp -al $(HANDOFF) $(HANDOFF)_bad
 	sed -i '/^  PIN rst_n$$/,/^  END rst_n$$/d' $(HANDOFF)_bad/scrx_top/scrx_top.lef
 	sed -i '/scrx_band_TT.lib/d' $(HANDOFF)_bad/manifest.tsv
+	sed -i '/^    pin("scan_/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(HANDOFF)_bad/scrx_top/scrx_top_shift_SS.lib
+	rm $(HANDOFF)_bad/scrx_band/scrx_band_shift_FF.lib
 	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF)_bad >$(HANDOFF)_bad.log; test $$? -eq 1
 	grep '^FAIL' $(HANDOFF)_bad.log
 	grep -q '^FAIL  scrx_top lef pins match' $(HANDOFF)_bad.log && grep -q '^FAIL  manifest lists every view' $(HANDOFF)_bad.log
+	grep -q '^FAIL  scrx_top shift SS liberty scan arcs' $(HANDOFF)_bad.log && \
+	  grep -q '^FAIL  scrx_band shift FF liberty present' $(HANDOFF)_bad.log
 	rm -rf $(HANDOFF)_bad
 
 # Layout of both levels through detailed routing, with the band's views between them

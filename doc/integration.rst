@@ -223,6 +223,9 @@ target took 88 s (run h1). The views of release 1.0, with their sizes and digest
    * - ``scrx_top/scrx_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model at each corner, each written in a session with only that corner's libraries and the band's view
        of the same corner, from the ``func`` constraints without their driving cells
+   * - ``scrx_top/scrx_top_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - ``shift`` timing model at each corner, written in the same way from the ``shift`` constraints on the band's
+       ``shift`` model of the same corner, with ``scan_en`` left free so that it keeps its arcs
    * - ``scrx_top/scrx_top.v``
      - routed netlist, the bands as macros
    * - ``scrx_top/scrx_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -230,8 +233,9 @@ target took 88 s (run h1). The views of release 1.0, with their sizes and digest
    * - ``scrx_top/scrx_top_func.sdc``, ``scrx_top_shift.sdc``
      - constraints of each mode, read behind the clock tree with the mode set as sign-off sets it
    * - ``scrx_band/``
-     - the same files of the band. The GDS, abstract, netlist and timing models are the band's views that the top
-       was built on, and the constraints are written in the same way as the top's
+     - the same files of the band. The GDS, abstract, netlist and ``func`` timing models are the band's views that
+       the top was built on. The constraints and the ``shift`` timing models are written from the routed band in
+       the same way as the top's
    * - ``pin_order/top_south.txt``, ``band_spine.txt``
      - the south pin order of the top and the spine order of a band's pins, generated from the spine's interface
        definition (Top ports and spine, Spine pin order)
@@ -246,9 +250,18 @@ chose with all three corners loaded, and each driving cell names no library, so 
 kit's extraction rules hold one process corner, so the three SPEF files of a level are the same extraction under
 each corner's name.
 
+Use the ``func`` timing models for functional timing and the ``shift`` models to time the scan chains. The
+top's ``func`` models have no arcs on ``scan_in`` and ``scan_en``, because ``func`` cuts the scan inputs and holds
+``scan_en`` at 0, and the band's have none on ``scan_en``. In the ``shift`` models every scan input and ``scan_en``
+has setup and hold arcs, and every scan output a clock-to-output arc, against the clock of its chain (``pclk`` for
+chain 35, ``clk`` for the others). The ``shift`` constraints hold ``scan_en`` at 1, which would leave it without
+arcs, so the models are written without that case analysis. At the top ``scan_en`` also has arcs to ``pclk``,
+because it reaches chain 35.
+
 The target ends with ``scripts/check_handoff.py``, which holds each view against the netlists and the layouts
 (Layout, scan and reset checks, hand-off views). ``make check-handoff`` runs the check again and then on a copy that
-lacks a pin and a manifest row, where it must fail.
+lacks a pin, a manifest row and the band's ``shift`` model at FF, and whose top ``shift`` model at SS has lost its
+scan arcs, where it must fail.
 
 Open items
 ----------
@@ -271,10 +284,6 @@ Open items
        (r5). The release runs drew 73 and 350 windows with sign-off's default seed, as the whole runs did, and
        no coverage was counted for them
      - r5, r6
-   * - The top's timing models have no arcs on ``scan_in`` and ``scan_en``, because ``func`` cuts the scan inputs
-       and holds ``scan_en``. Time the chains at the hub with the ``shift`` constraints.
-     - 36 ``scan_in`` pins and ``scan_en`` without arcs, as the hand-off check expects
-     - h1
    * - The SRAM cells in both GDS files are empty.
      - 42 macros of 2 shapes
      - h1

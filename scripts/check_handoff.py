@@ -10,6 +10,8 @@ from pathlib import Path
 LEVELS = ("scrx_top", "scrx_band")
 CORNERS = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
 MODES = {"func": (740.7, 0), "shift": (10000.0, 1)}
+# Timing models of each mode: the library's name, which is also the file's
+LIBERTY = {"func": "{level}_{corner}", "shift": "{level}_shift_{corner}"}
 
 # What each level's abstract and timing views must show
 RULES = {
@@ -22,6 +24,9 @@ RULES = {
         # asynchronous resets, bounded for setup alone
         "setup_only": ["rst_n", "presetn"],
         "clock_to_output": "sym0_data[0]",
+        # in shift: scan_en is free, and the scan ports are timed, chain 35 against pclk
+        "shift_no_arcs": ["apb_penable", r"apb_pwdata\[(2[4-9]|3[01])\]"],
+        "scan_clocks": [(r"scan_(in|out)\[35\]", "pclk"), (r"scan_.*", "clk")],
     },
     "scrx_band": {
         "blocked": ["M1", "M2", "M3", "M4", "M5"],
@@ -30,6 +35,8 @@ RULES = {
         "no_arcs": ["scan_en"],
         "setup_only": [],
         "clock_to_output": "sym_data[0]",
+        "shift_no_arcs": [],
+        "scan_clocks": [(r"scan_.*", "clk")],
     },
 }
 
@@ -65,7 +72,9 @@ def expected_files():
              "release/check_withdrawn.py", "release/withdrawn.txt", "release/sram_shapes.tsv"]
     for level in LEVELS:
         files += [f"{level}/{level}.{kind}" for kind in ("gds", "lef", "v")]
-        files += [f"{level}/{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+        files += [f"{level}/{level}_{corner}.spef" for corner in CORNERS]
+        files += [f"{level}/{name.format(level=level, corner=corner)}.lib" for name in LIBERTY.values()
+                  for corner in CORNERS]
         files += [f"{level}/{level}_{mode}.sdc" for mode in MODES]
     return files
 
@@ -213,22 +222,31 @@ def largest(table):
     return max(float(value) for value in re.findall(r"-?\d+\.?\d*", table))
 
 
-def check_liberty(folder, level, ports, report):
+def check_liberty(folder, level, mode, ports, report):
     rules = RULES[level]
+    no_arcs = rules["no_arcs"] if mode == "func" else rules["shift_no_arcs"]
+    # the func items keep their names, the shift items name the mode
+    label = level if mode == "func" else f"{level} {mode}"
+    probe = rules["clock_to_output"] if mode == "func" else "scan_out[0]"
     clock_to_output = {}
     for corner, voltage in CORNERS.items():
-        text = (folder / level / f"{level}_{corner}.lib").read_text()
+        name = LIBERTY[mode].format(level=level, corner=corner)
+        path = folder / level / f"{name}.lib"
+        clock_to_output[corner] = None
+        if not report.item(path.is_file(), f"{label} {corner} liberty present", str(path.relative_to(folder))):
+            continue
+        text = path.read_text()
         library = re.search(r"^library \((\S+)\)", text, re.M)
         nominal = re.search(r"nom_voltage : ([\d.]+);", text)
         cell = re.search(r'cell \("?(\w+)"?\)', text)
-        report.item(library and library.group(1) == f"{level}_{corner}" and cell and cell.group(1) == level
+        report.item(library and library.group(1) == name and cell and cell.group(1) == level
                     and nominal and abs(float(nominal.group(1)) - voltage) < 1e-6,
-                    f"{level} {corner} liberty names and voltage",
+                    f"{label} {corner} liberty names and voltage",
                     f"{library and library.group(1)}, cell {cell and cell.group(1)}, {nominal and nominal.group(1)} V")
         pins = liberty_pins(text)
         directions = {pin: direction for pin, (direction, _, _) in pins.items()}
         differ = sorted(set(directions.items()) ^ {(port, kind) for port, kind in ports.items()})
-        report.item(not differ, f"{level} {corner} liberty pins match the netlist's ports",
+        report.item(not differ, f"{label} {corner} liberty pins match the netlist's ports",
                     ", ".join(f"{pin} {direction}" for pin, direction in differ[:8]) or f"{len(pins)} pins")
 
         # every port timed against a clock, but those the rules name
@@ -237,7 +255,7 @@ def check_liberty(folder, level, ports, report):
             kinds = {kind for kind, related in arcs if related in rules["clocks"]}
             if pin in rules["clocks"]:
                 needed = {"max_clock_tree_path", "min_clock_tree_path"}
-            elif any(re.fullmatch(pattern, pin) for pattern in rules["no_arcs"]):
+            elif any(re.fullmatch(pattern, pin) for pattern in no_arcs):
                 needed = set()
             elif direction == "input":
                 needed = {"setup_rising"} if pin in rules["setup_only"] else {"setup_rising", "hold_rising"}
@@ -245,16 +263,36 @@ def check_liberty(folder, level, ports, report):
                 needed = {"rising_edge"}
             if not needed <= kinds or (not needed and kinds):
                 wrong.append(f"{pin} has {sorted(kinds)}")
-        report.item(not wrong, f"{level} {corner} liberty arcs", "; ".join(wrong[:6]) or f"{len(pins)} pins as expected")
+        report.item(not wrong, f"{label} {corner} liberty arcs", "; ".join(wrong[:6]) or f"{len(pins)} pins as expected")
 
-        output = pins.get(rules["clock_to_output"])
+        # in shift, each scan port timed against the clock of its chain: setup and hold on the
+        # scan inputs and scan_en, clock-to-output on the scan outputs
+        if mode == "shift":
+            scan = sorted(port for port in ports if port.startswith("scan_"))
+            inputs = outputs = 0
+            missing = []
+            for port in scan:
+                clock = next(clock for pattern, clock in rules["scan_clocks"] if re.fullmatch(pattern, port))
+                direction, arcs, _ = pins.get(port, ("", [], ""))
+                kinds = {kind for kind, related in arcs if related == clock}
+                needed = {"setup_rising", "hold_rising"} if ports[port] == "input" else {"rising_edge"}
+                if needed <= kinds:
+                    inputs += ports[port] == "input"
+                    outputs += ports[port] == "output"
+                else:
+                    missing.append(f"{port} has {sorted(kinds)} to {clock}")
+            report.item(scan and not missing, f"{label} {corner} liberty scan arcs",
+                        "; ".join(missing[:6]) + (f" and {len(missing) - 6} more" if len(missing) > 6 else "")
+                        or f"{inputs} scan inputs with setup and hold, {outputs} scan outputs with clock-to-output")
+
+        output = pins.get(probe)
         table = re.search(r"cell_rise\(\w+\) \{\s*values\((.*?)\);", output[2], re.S) if output else None
         clock_to_output[corner] = largest(table.group(1)) if table else None
 
     # each view has its own corner's clock-to-output
     values = [clock_to_output[corner] for corner in CORNERS]
     report.item(None not in values and values[0] > values[1] > values[2],
-                f"{level} clock-to-output of {rules['clock_to_output']} falls from SS to FF",
+                f"{label} clock-to-output of {probe} falls from SS to FF",
                 ", ".join(f"{corner} {value} ps" for corner, value in clock_to_output.items()))
 
 
@@ -388,7 +426,8 @@ def main():
         result = check_lef(args.folder, level, ports[level], report, db)
         if result:
             sizes[level], pins[level], windows[level] = result
-        check_liberty(args.folder, level, ports[level], report)
+        for mode in LIBERTY:
+            check_liberty(args.folder, level, mode, ports[level], report)
         check_sdc(args.folder, level, ports[level], instances[level], report)
         check_spef(args.folder, level, report)
     shapes = check_release(args.folder, masters, report)

@@ -80,10 +80,10 @@ of its own under `build/signoff/release/`, and then the own checks on those runs
 figures with `runs/signoff.csv` and write none. In run r6 the band's release run took 59 minutes on 3 cores and the
 top's 65 minutes on 8.
 
-`make handoff` writes the views that chip integration receives (GDS, abstract LEF, Liberty at SS, TT and FF,
-netlist, SPEF and the SDC of each mode for both levels, the south pin order, the SRAM release script and a
-manifest) from the routed build into `build/handoff/`, and `make check-handoff` holds them to the netlists and
-layouts. The integration notes describe them.
+`make handoff` writes the views that chip integration receives (GDS, abstract LEF, Liberty of the func and shift
+modes at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, the south pin order, the SRAM
+release script and a manifest) from the routed build into `build/handoff/`, and `make check-handoff` holds them to
+the netlists and layouts. The integration notes describe them.
 
 Other targets: `make bench` (both testbenches), `make unit`, `make synth`, `make flow` (layout as far as
 `FLOW_TARGET`), `make pictures`, `make flat-timing`.
