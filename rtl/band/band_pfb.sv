@@ -29,7 +29,9 @@ module band_pfb
   logic [31:0]                   tap [MULTIPLIERS];
   logic signed [BRANCH_BITS-1:0] product [COMPONENTS][MULTIPLIERS];
   logic signed [BRANCH_BITS-1:0] branch [COMPONENTS][BRANCHES];
-  logic signed [CAPTURE_BITS-1:0] capture [COMPONENTS][BRANCHES];
+  // The captured branches of a component form one packed word, so that every reader of the source names a
+  // capture register by the component and the bit of that word.
+  logic [BRANCHES-1:0][CAPTURE_BITS-1:0] capture [COMPONENTS];
   logic                          product_valid;
   logic                          product_last;
   logic                          product_emit;

@@ -18,8 +18,10 @@ module band_pfb_branches
 
   logic                          valid;
   logic                          first;
-  logic signed [BRANCH_BITS-1:0] total [SLOTS];
-  logic signed [BRANCH_BITS-1:0] increment [SLOTS];
+  // The sums form one packed word, so that every reader of the source names an increment register by its bit.
+  typedef logic signed [BRANCH_BITS-1:0] sum_t;
+  sum_t [SLOTS-1:0]              total;
+  sum_t [SLOTS-1:0]              increment;
   logic signed [BRANCH_BITS-1:0] carried [BRANCHES];
 
   // sum the products of each even place (multiplier i feeds place 10 i mod 16)

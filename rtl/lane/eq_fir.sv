@@ -63,7 +63,10 @@ module eq_fir
   end
 
   // multiply
-  logic signed [18:0] product [6][4];
+  // The four products of a term form one packed word, so that every reader of the source names a product
+  // register by the term and the bit of that word.
+  typedef logic signed [18:0] product_t;
+  product_t [3:0]     product [6];
   logic signed [9:0]  operand_sample_i [6];
   logic signed [9:0]  operand_sample_q [6];
   logic signed [9:0]  operand_tap_i [6];
