@@ -43,7 +43,7 @@ vectors:
 unit:
 	$(PYTHON) tests/unit/pfb/run.py
 	$(PYTHON) tests/unit/lane/run_lane_test.py
-	$(PYTHON) tests/unit/band/run.py
+	$(PYTHON) tests/unit/band/run.py --self-test
 	$(PYTHON) tests/unit/top/run_top_unit.py
 
 # Both benches in the simulator, as sign-off builds them

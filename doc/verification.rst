@@ -407,9 +407,11 @@ Survivors left
    * - Survivor
      - Reason
    * - ``scrx_band``: test enable of a lane clock gate stuck at 1
-     - The gate then stays open. The lane's outputs reach the band only through ``lane_clocked``, which is taken
-       from the enable and not from the cell, and an idle lane holds no state that the extra edges change, so only
-       power differs.
+     - The gate of lane 0 then stays open. The lane's outputs reach the band only through ``lane_clocked``, which is
+       taken from the enable and not from the cell, and an idle lane holds no state that the extra edges change, so
+       no port differs and no bench that sign-off accepts can see it. The band unit test checks the gates from inside
+       the design and catches it, and sign-off's ``faults`` check plants the same change on every whole run (see
+       Lane clock gates below).
    * - ``scrx_band``: the burst scheduler's ``half`` register of lane 1 inverted on its hold path
      - The register then toggles in every cycle between two starts. A lane reads it every 20 cycles from its start,
        an even distance, so it always reads the loaded value. No input can move a fetch to an odd distance.
@@ -448,6 +450,64 @@ differed in 3,568 cycles, never in two cycles in a row and never while ``ctx_val
 accumulators, step, shift, symbols, reports and context writes, and every port of the top, were equal in every cycle.
 Sign-off's equivalence proof gives no answer for this mutant within its time limit, because the equivalence rests on
 the token order above, which holds only in states that the design reaches.
+
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+Clock gating is a requirement of the design, but a lane gate that never closes changes only power, and sign-off's
+benches see only the ports. A further bench under ``[[extra_bench]]`` is held to the same rules as the design's own,
+so it may not look at a lane clock either, and a release run leaves it out in any case. The gates are therefore
+checked by the band unit test, which is the project's own test and may look inside the design (see Band control
+units, section Unit test).
+
+In every case of that test the testbench counts the rising edges of each ``lane_clk``. In every cycle after the
+band's first reset in which ``scan_en`` is 0 and the lane's gate enable is low, the lane clock must have no edge.
+Such a cycle occurs only after reset and initialization, while the scheduler has no burst for the lane and ``busy``
+is low. The testbench samples the enable one time unit after the falling edge, when it has settled for the next
+rising edge. It prints the first five faulty edges of each lane and a summary line for each lane, such as
+``GATE lane 0 edges 844, closed 681 cycles, 0 edges while closed``. The runner also fails a case that has no summary
+for a lane, a lane clock without an edge, or a gate that never closed, because the check would then have tested
+nothing.
+
+``--self-test`` builds a copy of the band RTL in the build folder with the test enable of lane 0's gate held at 1,
+which is the change of sign-off's survivor 22, and runs the ``tail`` case on it. That case must fail the gate check.
+``make unit`` passes ``--self-test``. The same change stands as a patch in ``tests/faults/lane_gate_open.patch``, and
+the band's sign-off configuration lists it under ``[[fault]]``: every whole run plants it in a copy of the project
+and requires the ``tail`` case of the unit test, which passes on the clean copy, to fail with "edges through a
+closed gate". To run every case on the copy, give it to the runner as a replacement source:
+
+.. code-block:: sh
+
+   python3 tests/unit/band/run.py --self-test
+   python3 tests/unit/band/run.py --override build/band/unit/gate_mutant/scrx_band.sv --build build/band/unit_mutant
+   signoff run signoff/scrx_band.toml --only mutants -j 4 --out build/signoff/gate_mutants
+   signoff run signoff/scrx_band.toml --only faults -j 2 --out build/signoff/faults/scrx_band
+
+The first runs of the check, on the RTL of run r6, gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Result
+   * - unit test with ``--self-test``
+     - 8 passed and 0 failed in 41 s, 38 s of which are the three builds. Every case closes the gate of each lane in
+       305 to 681 cycles and sees no edge in them. On the copy with the gate held open, lane 0 has an edge in each of
+       its 681 closed cycles of ``tail``, while the outputs equal the model in every cycle.
+   * - unit test on the copy
+     - All six cases fail on the gate check alone, with 305 to 681 edges of lane 0 through a closed gate and no
+       output mismatch. ``corrupted_expectation`` is still caught. The run takes 28 s.
+   * - sign-off mutants
+     - 28 of 30 caught over all modules and 20 of 20 in control logic, in 367 s on four cores. Survivors 22 and 26
+       remain.
+   * - sign-off faults
+     - 1 of 1 items passed in 24 s: the command exited with 1 and printed "edges through a closed gate" (lane 0 had
+       681 edges through a closed gate, with no output mismatch), and it passed on the clean copy.
+
+Each case simulates in less than 0.1 s, so the check adds no noticeable time to ``make unit``. Sign-off's mutant
+count does not change, because the unit test is not one of its benches. The band stays at 28 of 30 over all modules,
+with this mutant as one of its two survivors.
 
 Coverage gaps
 ~~~~~~~~~~~~~

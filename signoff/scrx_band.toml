@@ -40,3 +40,10 @@ load_ff = 10
 module = "band_merge"
 text = ["if (count_next < 3'(DEPTH)) begin"]
 reason = "the two-entry buffer never overflows, because each lane yields at most one entry every two cycles and one entry leaves every cycle"
+
+# The band's unit test catches a lane clock gate that never closes, which no bench can see at the ports
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "python3 tests/unit/band/run.py --only tail"
+says = "edges through a closed gate"

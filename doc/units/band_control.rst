@@ -217,8 +217,10 @@ Unit test
 
 ``tests/unit/band/run.py`` builds the testbench ``band_tb`` with Verilator for each value of ``LANES``, runs the model
 on each stimulus, and compares every output port of ``scrx_band`` with the model in every cycle from the third cycle
-of reset on. The RTL starts from random register contents. The runner prints each case and ends with a count of passed
-and failed cases.
+of reset on. The RTL starts from random register contents. In every case it also checks that no lane clock has an
+edge in a cycle after the first reset in which ``scan_en`` is 0 and the lane's gate enable is low, and prints the
+edges and closed cycles of each lane. A case fails if a lane's gate never closes. The runner prints each case and ends
+with a count of passed and failed cases.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +254,16 @@ and failed cases.
    * - ``single_lane``
      - 1
      - continuous input with two short gaps; no symbol of subcarriers 10 to 15
+   * - ``gate_mutant``
+     - 2
+     - the ``tail`` case on a copy of the RTL with the test enable of lane 0's gate held at 1, which must fail the
+       gate check (run only with ``--self-test``)
 
 Each assertion was seen to fail on a design changed on purpose: lane 1 started 11 cycles after lane 0
 (``read_port_single_user``), round starts without the multiple-of-4 rule in the ``gaps`` case
 (``read_port_single_user``), the filter bank pairing subcarriers ``m`` and ``m + 8`` (``write_port_single_user``), a
 fetch that skips its last read (``fetch_within_limit``), and rounds that read the half being filled
 (``read_before_refill``).
+
+The gate check was seen to fail on every case when the test enable of lane 0's gate was held at 1 in a copy of the
+RTL, with the outputs still equal to the model (see Verification, section Lane clock gates).

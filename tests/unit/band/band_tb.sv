@@ -36,6 +36,12 @@ module band_tb;
   int          check_from;
   int          mismatches;
 
+  int          lane_edges [LANES];
+  int          closed_cycles [LANES];
+  int          closed_edges [LANES];
+  int          gate_failures;
+  bit          gate_armed;
+
   scrx_band #(
     .LANES (LANES)
   ) dut (
@@ -67,6 +73,56 @@ module band_tb;
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
+  end
+
+  // Count the edges of each lane clock
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_edges
+    initial lane_edges[lane] = 0;
+
+    always @(posedge dut.lane_clk[lane]) begin
+      lane_edges[lane]++;
+    end
+  end
+
+  // Check that a closed gate passes no edge
+  initial begin
+    logic [LANES-1:0] closed;
+    int               edges_before [LANES];
+    int               gate_cycle;
+
+    gate_armed = 1'b0;
+    closed = '0;
+    gate_cycle = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      closed_cycles[lane] = 0;
+      closed_edges[lane] = 0;
+    end
+
+    // Sample 1 time unit after the falling edge, when the inputs of this cycle are applied and the enable that the
+    // cell latches for the next rising edge is settled
+    forever begin
+      @(negedge clk);
+      #1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        closed_cycles[lane] += int'(closed[lane]);
+        if (closed[lane] && lane_edges[lane] != edges_before[lane]) begin
+          closed_edges[lane]++;
+          if (closed_edges[lane] <= 5) begin
+            $display("GATE EDGE lane %0d cycle %0d while its gate enable is low", lane, gate_cycle);
+          end
+        end
+      end
+
+      // Arm after the band has been in reset, so that a random start state counts for nothing
+      if (!dut.band_rst_n) begin
+        gate_armed = 1'b1;
+      end
+      closed = gate_armed && !scan_en ? ~dut.gate_enable : '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        edges_before[lane] = lane_edges[lane];
+      end
+      gate_cycle++;
+    end
   end
 
   initial begin
@@ -101,10 +157,20 @@ module band_tb;
       end
     end
 
-    if (mismatches == 0) begin
+    // Report the gates after the last edge is checked
+    @(negedge clk);
+    #2;
+    gate_failures = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("GATE lane %0d edges %0d, closed %0d cycles, %0d edges while closed", lane, lane_edges[lane],
+               closed_cycles[lane], closed_edges[lane]);
+      gate_failures += closed_edges[lane];
+    end
+
+    if (mismatches == 0 && gate_failures == 0) begin
       $display("BENCH PASS %0d cycles", cycles);
     end else begin
-      $display("BENCH FAIL %0d mismatches", mismatches);
+      $display("BENCH FAIL %0d mismatches, %0d edges through a closed gate", mismatches, gate_failures);
     end
     $finish;
   end

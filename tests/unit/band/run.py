@@ -3,6 +3,7 @@
 
 import argparse
 import random
+import re
 import subprocess
 import sys
 import time
@@ -14,6 +15,7 @@ RESET_CYCLES = 4
 CHECK_FROM = 2
 ROUND_CYCLES = 160
 SYMBOLS_PER_HALF = 128
+GATE_REPORT = re.compile(r"GATE lane (\d+) edges (\d+), closed (\d+) cycles, (\d+) edges while closed$")
 
 STIMULUS_FIELDS = [
     ("rst_n", 1),
@@ -261,6 +263,69 @@ def simulate(binary, stimulus, outputs, count, seed):
     return passed, lines
 
 
+def gate_problems(lanes, lines):
+    reports = {}
+    for line in lines:
+        match = GATE_REPORT.match(line)
+        if match:
+            reports[int(match.group(1))] = [int(value) for value in match.group(2, 3, 4)]
+    problems = []
+    for lane in range(lanes):
+        if lane not in reports:
+            problems.append("no gate report for lane %d" % lane)
+            continue
+        edges, closed, through = reports[lane]
+        if edges == 0:
+            problems.append("lane %d clock has no edge" % lane)
+        if closed == 0:
+            problems.append("gate of lane %d never closed" % lane)
+        if through:
+            problems.append("%d edges of lane %d through a closed gate" % (through, lane))
+    return problems
+
+
+def write_gate_mutant(folder):
+    # Hold the test enable of lane 0's gate at 1, as sign-off's surviving mutant does
+    source = (ROOT / "rtl" / "band" / "scrx_band.sv").read_text()
+    original = ".test_enable (scan_en),"
+    if source.count(original) != 1:
+        raise SystemExit("self-test: the lane clock gate's test enable is not connected as expected")
+    folder.mkdir(parents=True, exist_ok=True)
+    mutant = folder / "scrx_band.sv"
+    mutant.write_text(source.replace(original, ".test_enable (lane == 0 ? 1'b1 : scan_en),"))
+    return mutant
+
+
+def self_test(build_dir, overrides, skips):
+    """The gate check must fail on a lane whose gate never closes."""
+    print("case gate_mutant (must be caught)", flush=True)
+    folder = build_dir / "gate_mutant"
+    start = time.time()
+    print("  building the bench with lane 0's gate held open", flush=True)
+    others = [path for path in overrides if path.name != "scrx_band.sv"]
+    binary = build(folder, 2, others + [write_gate_mutant(folder)], skips)
+    print("  built in %.0f s" % (time.time() - start), flush=True)
+    if binary is None:
+        print("  FAIL build")
+        return False
+
+    # Run the tail case, whose input stops hundreds of cycles before the end
+    cycles = case_tail(random.Random(2026))
+    expected = run_model(2, cycles)
+    stimulus, outputs = write_vectors(folder / "tail", cycles, expected)
+    ok, lines = simulate(binary, stimulus, outputs, len(cycles), 1)
+    for line in lines:
+        if line.startswith(("MISMATCH", "GATE", "BENCH", "%Error")):
+            print("    " + line)
+    if not any(line.startswith("MISMATCH") for line in lines):
+        print("    outputs equal to the model in every cycle")
+    problems = gate_problems(2, lines)
+    caught = not ok and any(line.startswith("GATE EDGE lane 0 ") for line in lines)
+    caught = caught and problems and all("of lane 0 through" in problem for problem in problems)
+    print("  PASS" if caught else "  FAIL (not caught)")
+    return caught
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "band" / "unit"))
@@ -268,6 +333,7 @@ def main():
     parser.add_argument("--override", action="append", default=[], help="source that replaces the file of its name")
     parser.add_argument("--skip", action="append", default=[], help="pattern of design sources to leave out")
     parser.add_argument("--only", default="")
+    parser.add_argument("--self-test", action="store_true", help="also check that a gate held open is caught")
     args = parser.parse_args()
 
     sys.path.insert(0, args.model_path)
@@ -308,8 +374,9 @@ def main():
         stimulus, outputs = write_vectors(build_dir / name, cycles, expected)
         ok, lines = simulate(binaries[lanes], stimulus, outputs, len(cycles), rng.randint(1, 1000))
         for line in lines:
-            if line.startswith(("MISMATCH", "BENCH", "%Error")) or "Assertion" in line:
+            if line.startswith(("MISMATCH", "GATE", "BENCH", "%Error")) or "Assertion" in line:
                 print("    " + line)
+        problems += gate_problems(lanes, lines)
         if ok and not problems:
             print("  PASS")
             passed += 1
@@ -331,6 +398,11 @@ def main():
             print("  PASS" if caught else "  FAIL (not caught)")
             passed += 1 if caught else 0
             failed += 0 if caught else 1
+
+    if args.self_test:
+        caught = self_test(build_dir, overrides, args.skip)
+        passed += 1 if caught else 0
+        failed += 0 if caught else 1
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
