@@ -11,7 +11,7 @@ level=$1
 synth_dir=$2
 platform=$3
 netlist=${4:-$synth_dir/synth.v}
-work_dir=${5:-$synth_dir/equivalence}
+work_dir=${5:-${EQUIVALENCE_WORK:-$synth_dir/equivalence}}
 routed=$(( $# == 5 ))
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -47,8 +47,15 @@ if [ $routed -eq 1 ]; then
   removed="--remove-port scan_out"
 fi
 
-# Write the reference from the RTL, with the macros and the kit's cells as boxes
-cd "$root"
+# Write the reference from the RTL, with the macros and the kit's cells as boxes. EQUIVALENCE_SOURCES names another
+# tree of the sources (rtl/ and designs/), such as that of an earlier commit, to prove the netlist against it
+sources=${EQUIVALENCE_SOURCES:-$root}
+if [ ! -f "$sources/designs/$level.json" ]; then
+  echo "equivalence: FAIL, no design file $sources/designs/$level.json" >&2
+  exit 3
+fi
+echo "equivalence: reference from the sources in $(realpath "$sources")"
+cd "$sources"
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "designs/$level.json")
 boxes=""
 clocks="'clk'"

@@ -51,3 +51,38 @@ equivalence-final-band: $(BAND_FINAL_NETLIST)
 	$(call tools_final,scrx_band,$(BAND_FINAL_NETLIST))
 equivalence-final-top: $(TOP_FINAL_NETLIST)
 	$(call tools_final,scrx_top,$(TOP_FINAL_NETLIST))
+
+# The netlist against the RTL of the freeze commit, for a change of the RTL that keeps its function
+FREEZE_COMMIT ?= 8529a80
+TOOLS_FREEZE = $(TOOLS_ROOT)/build/freeze
+TOOLS_FREEZE_SOURCES = $(TOOLS_FREEZE)/$(FREEZE_COMMIT)
+tools_freeze = EQUIVALENCE_THREADS=$(SYNTH_THREADS) EQUIVALENCE_SOURCES=$(TOOLS_FREEZE_SOURCES) \
+  EQUIVALENCE_WORK=$(TOOLS_FREEZE)/equivalence/$(3) sh $(TOOLS_ROOT)/tools/equivalence.sh $(1) $(2) $(TOOLS_RELEASE)
+
+.PHONY: equivalence-freeze equivalence-freeze-band equivalence-freeze-top equivalence-freeze-bad
+
+$(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json:
+	rm -rf $(TOOLS_FREEZE_SOURCES)
+	mkdir -p $(TOOLS_FREEZE_SOURCES)
+	git -C $(TOOLS_ROOT) archive $(FREEZE_COMMIT) rtl designs | tar -x -C $(TOOLS_FREEZE_SOURCES)
+
+equivalence-freeze: equivalence-freeze-band equivalence-freeze-top equivalence-freeze-bad
+equivalence-freeze-band: $(TOOLS_SYNTH)/scrx_band/synth.v $(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json
+	$(call tools_freeze,scrx_band,$(TOOLS_SYNTH)/scrx_band,scrx_band)
+equivalence-freeze-top: $(TOOLS_SYNTH)/scrx_top/synth.v $(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json
+	$(call tools_freeze,scrx_top,$(TOOLS_SYNTH)/scrx_top,scrx_top)
+
+# Synthesize the band with unsigned filter products, which sign-extend no longer, and see the proof fail
+TOOLS_FREEZE_BAD = $(TOOLS_FREEZE)/unsigned_products
+equivalence-freeze-bad: $(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json
+	rm -rf $(TOOLS_FREEZE_BAD)
+	mkdir -p $(TOOLS_FREEZE_BAD)/synth/scrx_band
+	cp -r $(TOOLS_ROOT)/rtl $(TOOLS_ROOT)/designs $(TOOLS_FREEZE_BAD)/
+	sed -i 's/typedef logic signed \[18:0\] product_t;/typedef logic [18:0] product_t;/' $(TOOLS_FREEZE_BAD)/rtl/lane/eq_fir.sv
+	grep -q 'typedef logic \[18:0\] product_t;' $(TOOLS_FREEZE_BAD)/rtl/lane/eq_fir.sv
+	cd $(TOOLS_FREEZE_BAD) && SYNTH_THREADS=$(SYNTH_THREADS) gatesyn $(TOOLS_ROOT)/tools/synth.tcl scrx_band \
+	  $(TOOLS_FREEZE_BAD)/synth/scrx_band $(TOOLS_RELEASE) $(TOOLS_ROOT)/constraints/scrx_band.sdc \
+	  $(call tools_sources,scrx_band) >$(TOOLS_FREEZE_BAD)/synth/scrx_band/synth.log 2>&1
+	@echo "equivalence-freeze-bad: the proof must fail on the band with unsigned products"
+	$(call tools_freeze,scrx_band,$(TOOLS_FREEZE_BAD)/synth/scrx_band,unsigned_products) >$(TOOLS_FREEZE_BAD)/equivalence.log 2>&1; \
+	  status=$$?; tail -2 $(TOOLS_FREEZE_BAD)/equivalence.log; test $$status -eq 1
