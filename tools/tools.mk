@@ -72,17 +72,20 @@ equivalence-freeze-band: $(TOOLS_SYNTH)/scrx_band/synth.v $(TOOLS_FREEZE_SOURCES
 equivalence-freeze-top: $(TOOLS_SYNTH)/scrx_top/synth.v $(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json
 	$(call tools_freeze,scrx_top,$(TOOLS_SYNTH)/scrx_top,scrx_top)
 
-# Synthesize the band with unsigned filter products, which sign-extend no longer, and see the proof fail
-TOOLS_FREEZE_BAD = $(TOOLS_FREEZE)/unsigned_products
+# Synthesize the band with its captured branches in reverse order, so that the transform reads them mirrored, and
+# see the proof fail. A copy whose filter products lost their sign gave no answer in the hour's budget (the lane's
+# unit test fails on it at once).
+TOOLS_FREEZE_BAD = $(TOOLS_FREEZE)/reversed_capture
 equivalence-freeze-bad: $(TOOLS_FREEZE_SOURCES)/designs/scrx_band.json
 	rm -rf $(TOOLS_FREEZE_BAD)
 	mkdir -p $(TOOLS_FREEZE_BAD)/synth/scrx_band
 	cp -r $(TOOLS_ROOT)/rtl $(TOOLS_ROOT)/designs $(TOOLS_FREEZE_BAD)/
-	sed -i 's/typedef logic signed \[18:0\] product_t;/typedef logic [18:0] product_t;/' $(TOOLS_FREEZE_BAD)/rtl/lane/eq_fir.sv
-	grep -q 'typedef logic \[18:0\] product_t;' $(TOOLS_FREEZE_BAD)/rtl/lane/eq_fir.sv
+	sed -i 's/logic \[BRANCHES-1:0\]\[CAPTURE_BITS-1:0\] capture/logic [0:BRANCHES-1][CAPTURE_BITS-1:0] capture/' \
+	  $(TOOLS_FREEZE_BAD)/rtl/band/band_pfb.sv
+	grep -q 'logic \[0:BRANCHES-1\]\[CAPTURE_BITS-1:0\] capture' $(TOOLS_FREEZE_BAD)/rtl/band/band_pfb.sv
 	cd $(TOOLS_FREEZE_BAD) && SYNTH_THREADS=$(SYNTH_THREADS) gatesyn $(TOOLS_ROOT)/tools/synth.tcl scrx_band \
 	  $(TOOLS_FREEZE_BAD)/synth/scrx_band $(TOOLS_RELEASE) $(TOOLS_ROOT)/constraints/scrx_band.sdc \
 	  $(call tools_sources,scrx_band) >$(TOOLS_FREEZE_BAD)/synth/scrx_band/synth.log 2>&1
-	@echo "equivalence-freeze-bad: the proof must fail on the band with unsigned products"
-	$(call tools_freeze,scrx_band,$(TOOLS_FREEZE_BAD)/synth/scrx_band,unsigned_products) >$(TOOLS_FREEZE_BAD)/equivalence.log 2>&1; \
+	@echo "equivalence-freeze-bad: the proof must fail on the band with its captured branches reversed"
+	$(call tools_freeze,scrx_band,$(TOOLS_FREEZE_BAD)/synth/scrx_band,reversed_capture) >$(TOOLS_FREEZE_BAD)/equivalence.log 2>&1; \
 	  status=$$?; tail -2 $(TOOLS_FREEZE_BAD)/equivalence.log; test $$status -eq 1
