@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each finding below came with a failing
 case, and the plan was changed before the RTL was written. A second reading of the plan later added the findings S1
-to S4, which were settled in the RTL and the specification. Closing both levels to sign-off added C1 to C3, found
+to S4, which were settled in the RTL and the specification. Closing both levels to sign-off added C1 to C4, found
 in the sign-off runs and in the mutant check. The last column names the bench run, assertion or flow run that covers each
 finding. The bench runs are described in :doc:`verification`.
 
@@ -152,3 +152,14 @@ finding. The bench runs are described in :doc:`verification`.
        each band's lanes, and which burst takes it when that cycle meets a ``burst_start``. The model follows the
        same rule.
      - top run ``config_traffic`` (15 writes during traffic at several phases against the bursts)
+   * - C4
+     - Sign-off's ``rtl`` check of the band passed on the r3 gates and failed on those of r4 to r6, which the
+       equivalence check proved equal. Its points list named 2,192 registers without a partner on either side: the
+       lanes' ``u_fir.product``, the filter bank's ``u_pfb.capture`` and the branches' ``increment``. The check's
+       reading of the RTL named them by the first index and the bit of the rest (``u_pfb.capture[3][174]``), and
+       synthesis by element (``u_pfb.capture[3][15][9]``), so the earlier pass had rested on the check's search by
+       behaviour.
+     - high
+     - The inner dimensions of the three arrays are packed words (RTL freeze at ``95c2bca``), so every reader names
+       each bit alike. The new RTL is proved equal to that of ``8529a80``.
+     - band sign-off ``rtl``, runs r7 (all 19,008 registers paired by name); ``make equivalence-freeze``

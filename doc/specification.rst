@@ -20,22 +20,38 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells planned
+     - Cells, corrected
      - SRAM macros
    * - partition
      - ``scrx_band``
      - ``u_band0`` to ``u_band3``
      - 74,000 at ``LANES = 2``
+     - about 110,000 (108,454 synthesized in run r7)
      - 4 ``fakeregfile_128x64`` (corner turn), 6 ``fakeram7_128x64`` (context store, 3 a lane)
    * - top
      - ``scrx_top``
      - 1
      - 28,000 of its own
+     - about 11,300 (11,265 synthesized in run r7)
      - 2 ``fakeregfile_128x64`` (loop state, error power)
 
-The whole slice therefore holds about 324,000 cells and 42 SRAM macros. ``LANES`` sizes the partition. The release
-build uses ``LANES = 2``, because one lane yields only 10 symbols in 20 cycles against the required 16. ``LANES = 1``
-still builds as a reduced variant that serves subcarriers 0 to 9 and drops the rest.
+The requirements estimate about 324,000 cells and 42 SRAM macros for the whole slice. The corrected sizes give
+about 445,000 cells. ``LANES`` sizes the partition. The release build uses ``LANES = 2``, because one lane yields
+only 10 symbols in 20 cycles against the required 16. ``LANES = 1`` still builds as a reduced variant that serves
+subcarriers 0 to 9 and drops the rest.
+
+The band's size was corrected after its first synthesis (run s1). Each lane's filter, tap update and rotations are
+needed in full at 24 filter products a cycle, and one lane cannot reach 16 symbols per 20 cycles, so the band
+holds two full lanes.
+
+The top's size is corrected from the same synthesis. The top holds the spine's registers (sample capture, symbol
+retiming and launch for four bands), one frequency loop pipeline shared by all 128 remotes, the error power
+accumulator, the 64 map entries in flip-flops, the register file and the APB3 slave. Each remote's loop state and
+error power stay in the two SRAMs, so the loop is built once and not for each remote. The eight lanes report at
+most one burst each in 20 cycles, and the arbiter passes one report a cycle into that pipeline. Its first synthesis gave 9,371 cells (run s1), and
+11,265 once the loop's wide additions were sliced for the clock (run s2), of which 3,149 are registers. Nothing in
+the requirements asks for more logic in the top, and logic is never added to reach a size.
 
 Clocks, resets and modes
 ------------------------
@@ -217,13 +233,30 @@ The floorplan and its sizes are derived in :doc:`floorplan`, and the constraints
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8529a80`` ("Write the lane's tap step with fixed part-select positions"). Both levels
-were built from it to GDS and through sign-off's whole run (see the run record r2). The reports, the flat timing and
-the tests called for no further RTL change: the misses that remain lie in the power grid, and a stimulus that broke
-the ``presetn`` pulse rule was mended in the testbench. From here on a change to the design is made as an ECO on the
-routed databases, with any RTL or test change as a patch that the build applies to a copy, so that ``make``
-rebuilds the frozen design unchanged. The routed dies are 252.288 x 135.0 um for ``scrx_band`` and 526.176 x
-328.32 um for ``scrx_top`` (run r4).
+The RTL was first frozen at commit ``8529a80`` ("Write the lane's tap step with fixed part-select positions"). Both
+levels were built from it to GDS and through sign-off's whole run (see the run record r2). The reports, the flat
+timing and the tests called for no functional change: the misses that remained lay in the power grid, and a
+stimulus that broke the ``presetn`` pulse rule was mended in the testbench.
+
+The RTL is frozen at commit ``95c2bca`` ("Pack the inner dimensions of the lanes' products, the captured branches
+and the increments, so that registers pair by name"). Sign-off's ``rtl`` check of the band failed on runs r4 to r6
+with 2,192 registers that had no partner on either side. Its points list showed that they were all the bits of
+three arrays: the lanes' ``u_fir.product``, the filter bank's ``u_pfb.capture`` and the branch accumulators'
+``increment``. The check's reading of the RTL names an unpacked array's bits by the first index and the bit of the
+rest (``u_pfb.capture[3][174]``), while synthesis names them by element (``u_pfb.capture[3][15][9]``), so these
+registers paired only through the check's search by behaviour. In ``95c2bca`` the inner dimensions of the three
+arrays are packed words, and the transform's branch inputs take the packed rows. Every reader then names each
+bit alike. The function is unchanged:
+
+- the band's netlist of ``95c2bca`` is proved equal to that RTL and to the RTL of ``8529a80`` (``make
+  equivalence-freeze``, which must also see the proof fail on a copy whose filter products lose their sign)
+- the unit tests and both testbenches print the same results on both commits
+- sign-off's ``rtl`` check pairs all 19,008 registers of the routed band by name (run r7)
+
+From here on a change to the design is made as an ECO on the routed databases, with any RTL or test change as a
+patch that the build applies to a copy, so that ``make`` rebuilds the frozen design unchanged. The routed dies are
+250.56 x 135.0 um for ``scrx_band`` and 522.72 x 328.32 um for ``scrx_top`` (run r7). The floorplan sizes them
+from the synthesized area, which fell by 0.9% with the packed arrays (see Floorplan).
 
 .. toctree::
 
