@@ -210,6 +210,26 @@ explains its cause and fix.
      - 0 router, 0 beyond the stock rules
      - 526.176 x 328.32 um die
      - :doc:`r6_release`
+   * - r7
+     - band
+     - second RTL freeze; ``make signoff`` and ``make signoff-release`` from a clean clone: SIGNOFF PASS both times
+     - +11.1 sign-off
+     - 0
+     - +9.2 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 250.56 x 135.0 um die, 62.4% routed
+     - :doc:`r7_register_names`
+   * - r7
+     - top
+     - ``make signoff`` and ``make signoff-release`` from a clean clone: SIGNOFF PASS both times
+     - +30.3 sign-off
+     - 0
+     - +9.3 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 522.72 x 328.32 um die
+     - :doc:`r7_register_names`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -227,4 +247,5 @@ are recorded in :doc:`h1_handoff`.
    r4_closure
    r5_clean_build
    r6_release
+   r7_register_names
    h1_handoff
