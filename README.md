@@ -10,8 +10,9 @@ subcarrier-to-remote map and an APB3 port.
 ![The top level, routed: four bands in a 2x2 array above the south strip](doc/images/scrx_top_small.png)
 
 Release 1.1 is commit `0a4756d` (run r7, the release note in the documents). It is **signed off**: one clean build
-gave SIGNOFF PASS at both levels in sign-off's whole runs (`make signoff`), and again under the release bars (`make
-signoff-release`), which fail every open item, and every one of the project's own checks passed on both sets of runs.
+gave SIGNOFF PASS at both levels in sign-off's whole runs (`make signoff`), and again under the release bars
+(`make signoff-release`), which fail every open item. Every one of the project's own checks passed on both sets of
+runs.
 Release 1.0 (run r6) was not signed off, because sign-off's `rtl` check of the band paired 2,192 registers only
 through its search by behaviour and then failed. Its reading of the RTL named the bits of three arrays differently
 from synthesis, so the arrays are now packed words and every register pairs by name. The RTL is frozen at commit
