@@ -120,12 +120,12 @@ The build
 ---------
 
 A fresh clone of ``6b654e5`` with an empty build folder ran ``make signoff``. Release, vectors, synthesis and both
-layouts took 4.7 minutes. Synthesis gave 108,454 cells at the band (109,579 in r6) and 11,265 at the top, as
-before. The band's netlist and routed DEF equal those of the development build byte for byte. The floorplan sizes the
-band from its synthesized area, which fell from 15,088 to 14,947 um2, so the band's die is 250.56 x 135.0 um
-(252.288 in r6) and the top's 522.72 x 328.32 um (526.176). Before the top's whole run started the clone moved to
-``d8d56e2``, whose only change rewrites the top's bump feed points for the narrower die: a CI dry run had failed
-``check-bumps`` on the old ones.
+layouts took 4.7 minutes. Synthesis gave 108,454 cells at the band (109,579 in r6) and 11,265 at the top, macros,
+clock gates and band instances included (108,444 and 11,259 without them, as in the table below). The band's netlist
+and routed DEF equal those of the development build byte for byte. The floorplan sizes the band from its synthesized
+area, which fell from 15,088 to 14,947 um2, so the band's die is 250.56 x 135.0 um (252.288 in r6) and the top's
+522.72 x 328.32 um (526.176). Before the top's whole run started the clone moved to ``d8d56e2``, whose only change
+rewrites the top's bump feed points for the narrower die: a CI dry run had failed ``check-bumps`` on the old ones.
 
 Band
 ----
@@ -307,117 +307,6 @@ among them::
     FAIL  scrx_band shift FF liberty present: scrx_band/scrx_band_shift_FF.lib
 
 The pictures in the documents were drawn from this build (``make pictures``, 19 s).
-
-Against r6
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Band r6
-     - Band r7
-     - Top r6
-     - Top r7
-   * - synthesized cells
-     - 109,569
-     - 108,444
-     - 11,259
-     - 11,259
-   * - placed cells
-     - 117,541
-     - 115,824
-     - 16,683
-     - 16,835
-   * - cell area (um2)
-     - 17,177
-     - 17,019
-     - 2,429
-     - 2,405
-   * - die (um2)
-     - 34,059
-     - 33,826
-     - 172,754
-     - 171,619
-   * - utilization
-     - 62.5%
-     - 62.4%
-     - n/a
-     - n/a
-   * - SLVT share
-     - 8.2%
-     - 14.0%
-     - 12.6%
-     - 13.3%
-   * - setup slack, func SS
-     - +13.5 ps
-     - +11.1 ps
-     - +31.7 ps
-     - +30.3 ps
-   * - hold slack, worst corner
-     - +8.9 ps
-     - +9.2 ps
-     - +10.0 ps
-     - +9.3 ps
-   * - static drop, VDD and VSS
-     - 0.78%, 0.65%
-     - 0.64%, 0.65%
-     - 1.43%, 1.49%
-     - 1.32%, 1.39%
-   * - power, workload at TT
-     - 158.6 mW
-     - 158.1 mW
-     - 665.2 mW
-     - 663.1 mW
-   * - wire length
-     - 596,514 um
-     - 579,090 um
-     - 258,329 um
-     - 259,768 um
-
-The own checks
---------------
-
-``make signoff`` then ran the project's own checks on the two whole runs, and every one passed. The target took
-1 hour 54 minutes in all and exited 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - withdrawn shape
-     - absent from the release, both netlists, both DEFs and both GDS files
-   * - chip targets
-     - 10 of 10: top 522.72 x 328.32 um (1.592:1), channels 10.8 um, 42 SRAMs, SLVT 13.9% of the chip's cells
-   * - supply bumps
-     - 360 bumps on the routed mesh
-   * - four-state reset
-     - 7 of 7 at the band, 14 of 14 at the top
-   * - scan shift
-     - 19 of 19 at the band, 84 of 84 at the top through all four bands
-   * - drop split
-     - own load 1.308% and 1.390%, bands' load 0.328% and 0.287%: 1.636% on VDD and 1.677% on VSS against 2.0%
-   * - flat timing
-     - 68 of 68: setup +17.0 ps at SS, hold +23.9 ps at SS and +8.9 ps at FF; the port registers lie within 10.2 ps
-       of their mean clock arrival of 541.9 ps at SS and within 10.7 ps of 316.5 ps at FF (limit 37.0 ps)
-
-Each check's bad input failed as it must, the drop split's now on a band report whose power check failed.
-
-DRC coverage of the band
-------------------------
-
-The whole run's draw and five more draws of the band's ``drc`` with ``--seed`` 2 to 6 (each in its own folder, 3
-cores, about 14 minutes each, beside the top's whole run and the band's release run), with the top's draw over the
-four copies, cover 84.5% of the band's area (``scripts/drc_coverage.py``)::
-
-    drc_coverage: build/signoff/scrx_band/drc: 73 band windows, covered 0.0% -> 20.1%
-    drc_coverage: build/signoff/drc_seed/band_s2/drc: 73 band windows, covered 20.1% -> 35.2%
-    ...
-    drc_coverage: build/signoff/drc_seed/band_s6/drc: 73 band windows, covered 63.5% -> 68.1%
-    drc_coverage: build/signoff/scrx_top/drc: 350 top windows, 237 over a band, covered 68.1% -> 84.5%
-
-Every draw passed. The draws of r5 on the earlier layout do not count here.
 
 Not checked
 -----------
