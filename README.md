@@ -61,7 +61,7 @@ It derives the SRAM release, writes the bench vectors from the reference model, 
 lock, design, bench, coverage and mutant checks at both levels, synthesizes both levels and proves them equal to the RTL, routes
 both levels at full size, runs the early sign-off and sign-off's layout and timing checks on each, and holds the
 layouts to the floorplan, scan and chip targets, and writes and checks the hand-off views. Steps whose inputs are
-ready run side by side within a budget of 16 cores (`scripts/ci.py`); a dry run on a clean clone took 31.7 minutes
+ready run side by side within a budget of 16 cores (`scripts/ci.py`); a dry run on a clean clone took 20.9 minutes
 on an idle machine (the CI time section under `tools/`). It ends with a line `N passed, M failed`.
 `.ci/run` installs what it needs first.
 
