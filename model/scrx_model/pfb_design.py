@@ -13,9 +13,7 @@ BRANCHES = 16
 DECIMATION = 10
 MULTIPLIERS = 13
 SAMPLE_RATE_MHZ = 1350.0
-CUTOFF_MHZ = 50.0
-KAISER_BETA = 6.0
-COEFFICIENT_BITS = 11
+COEFFICIENT_BITS = 10
 COEFFICIENT_SUM = 1 << 13
 SAMPLE_LIMIT = 128
 BRANCH_SHIFT = 7
@@ -31,14 +29,58 @@ SYMBOL_RATE_MHZ = 67.5
 CHANNEL_SPACING_MHZ = 84.375
 ALIAS_EDGE_MHZ = SAMPLE_RATE_MHZ / DECIMATION - CHANNEL_SPACING_MHZ / 2
 
+# Least-squares design: subcarriers of root-raised-cosine pulses, neighbours weighted above the wanted one
+DESIGN_ROLLOFF = 0.15
+NEIGHBOUR_WEIGHT_DB = 12.0
+FLOOR_WEIGHT_DB = -60.0
+GRID_POINTS = 8192
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PACKAGE = ROOT / "rtl" / "band" / "band_pfb_coefficients_pkg.sv"
 
 
+def subcarrier_spectrum(frequency_mhz, rolloff=DESIGN_ROLLOFF):
+    """Power spectrum of one subcarrier at baseband: raised cosine, the square of a root-raised-cosine pulse."""
+    magnitude = np.abs(frequency_mhz)
+    inner = (1 - rolloff) * SYMBOL_RATE_MHZ / 2
+    outer = (1 + rolloff) * SYMBOL_RATE_MHZ / 2
+    edge = 0.5 * (1 + np.cos(np.pi * (magnitude - inner) / (rolloff * SYMBOL_RATE_MHZ)))
+    return np.where(magnitude <= inner, 1.0, np.where(magnitude <= outer, edge, 0.0))
+
+
+def neighbour_spectrum(frequency_mhz, rolloff=DESIGN_ROLLOFF):
+    """Power spectrum of the other 15 subcarriers, each at the level of the wanted one, folded onto the input band."""
+    total = np.zeros_like(frequency_mhz)
+    for channel in range(1, BRANCHES):
+        offset = (frequency_mhz - channel * CHANNEL_SPACING_MHZ + SAMPLE_RATE_MHZ / 2) % SAMPLE_RATE_MHZ
+        total += subcarrier_spectrum(offset - SAMPLE_RATE_MHZ / 2, rolloff)
+    return total
+
+
+def least_squares_taps():
+    """Symmetric taps that minimize the wanted spectrum's error plus the weighted power of the neighbours."""
+    grid = (np.arange(GRID_POINTS) - GRID_POINTS // 2) * SAMPLE_RATE_MHZ / GRID_POINTS
+    wanted = subcarrier_spectrum(grid)
+    weight = wanted + 10 ** (NEIGHBOUR_WEIGHT_DB / 10) * neighbour_spectrum(grid) + 10 ** (FLOOR_WEIGHT_DB / 10)
+
+    # zero-phase response of the half taps: tap 64 + m and tap 63 - m sit m + 0.5 samples from the centre
+    half = TAPS // 2
+    basis = 2 * np.cos(2 * np.pi * np.outer(grid / SAMPLE_RATE_MHZ, np.arange(half) + 0.5))
+    gram = basis.T @ (basis * weight[:, None])
+    target = basis.T @ wanted
+
+    # solve with the DC gain held at one
+    system = np.zeros((half + 1, half + 1))
+    system[:half, :half] = gram
+    system[:half, half] = 1.0
+    system[half, :half] = 2.0
+    right = np.concatenate([target, [1.0]])
+    half_taps = np.linalg.solve(system, right)[:half]
+    return np.concatenate([half_taps[::-1], half_taps])
+
+
 def prototype():
-    offset = np.arange(TAPS) - (TAPS - 1) / 2
-    ideal = np.sinc(2 * CUTOFF_MHZ / SAMPLE_RATE_MHZ * offset) * np.kaiser(TAPS, KAISER_BETA)
-    taps = np.round(ideal / ideal.sum() * COEFFICIENT_SUM).astype(np.int64)
+    taps = np.round(least_squares_taps() * COEFFICIENT_SUM).astype(np.int64)
 
     # put the rounding residue on the two centre taps so that the DC gain is exact and the filter stays symmetric
     residue = COEFFICIENT_SUM - int(taps.sum())
@@ -77,6 +119,16 @@ def figures(taps):
     result["worst gain beyond output Nyquist (dB)"] = 20 * math.log10(gain[grid >= 67.5].max())
     result["worst gain in alias band (dB)"] = 20 * math.log10(gain[grid >= ALIAS_EDGE_MHZ].max())
     result["-3 dB frequency (MHz)"] = float(grid[np.argmax(gain < 1 / math.sqrt(2))])
+
+    # power of the adjacent subcarrier that reaches the channel, over its occupied band
+    band = np.linspace(-SAMPLE_RATE_MHZ / 2, SAMPLE_RATE_MHZ / 2, 54001)
+    passed = response(taps, band) ** 2
+    neighbour = subcarrier_spectrum(band - CHANNEL_SPACING_MHZ)
+    result["adjacent subcarrier passed, root-raised-cosine 0.15 (dB)"] = 10 * math.log10(
+        np.sum(passed * neighbour) / np.sum(neighbour))
+    neighbour = subcarrier_spectrum(band - CHANNEL_SPACING_MHZ, 0.1) ** 2
+    result["adjacent subcarrier passed, raised-cosine 0.1 (dB)"] = 10 * math.log10(
+        np.sum(passed * neighbour) / np.sum(neighbour))
     return result
 
 
@@ -148,7 +200,8 @@ def main():
     parser.add_argument("--output", type=pathlib.Path, default=PACKAGE, help="package file to write")
     arguments = parser.parse_args()
 
-    print("designing %d taps, cutoff %.1f MHz, Kaiser beta %.1f" % (TAPS, CUTOFF_MHZ, KAISER_BETA))
+    print("designing %d taps by least squares, roll-off %.2f, neighbours weighted by %.1f dB" % (
+        TAPS, DESIGN_ROLLOFF, NEIGHBOUR_WEIGHT_DB))
     taps = prototype()
     assert taps == taps[::-1], "prototype is not symmetric"
     assert sum(taps) == COEFFICIENT_SUM, "DC gain is not exact"

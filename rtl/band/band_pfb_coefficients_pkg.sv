@@ -5,7 +5,7 @@ package band_pfb_coefficients_pkg;
 
   localparam int MULTIPLIERS = 13;
   localparam int PHASES = 10;
-  localparam int COEFFICIENT_BITS = 11;
+  localparam int COEFFICIENT_BITS = 10;
   localparam int BRANCH_BITS = 18;
   localparam int BRANCH_SHIFT = 7;
   localparam int CAPTURE_BITS = 11;
@@ -15,23 +15,23 @@ package band_pfb_coefficients_pkg;
   localparam int COS_QUARTER = 362;
 
   // width that holds every coefficient of one multiplier
-  localparam int COEFFICIENT_WIDTH [MULTIPLIERS] = '{3, 5, 6, 7, 8, 10, 11, 10, 8, 7, 6, 5, 3};
+  localparam int COEFFICIENT_WIDTH [MULTIPLIERS] = '{6, 7, 7, 8, 8, 10, 10, 10, 8, 8, 7, 6, 6};
 
   // multiplier i, input phase f: tap 10 i + 9 - f, zero past the last tap
   localparam logic signed [COEFFICIENT_BITS-1:0] COEFFICIENT [MULTIPLIERS][PHASES] = '{
-    '{    0,     1,     1,     2,     2,     2,     1,     1,     1,     0},
-    '{  -10,   -10,   -10,    -9,    -8,    -6,    -5,    -3,    -2,     0},
-    '{   31,    27,    21,    16,    10,     5,     0,    -4,    -7,    -9},
-    '{  -38,   -22,    -7,     6,    18,    26,    32,    35,    36,    34},
-    '{  -36,   -64,   -84,   -97,  -102,  -101,   -95,   -84,   -70,   -55},
-    '{  495,   445,   389,   330,   268,   207,   148,    93,    43,     0},
-    '{  445,   495,   538,   571,   594,   605,   605,   594,   571,   538},
-    '{  -64,   -36,     0,    43,    93,   148,   207,   268,   330,   389},
-    '{  -22,   -38,   -55,   -70,   -84,   -95,  -101,  -102,   -97,   -84},
-    '{   27,    31,    34,    36,    35,    32,    26,    18,     6,    -7},
-    '{  -10,   -10,    -9,    -7,    -4,     0,     5,    10,    16,    21},
-    '{    1,     0,     0,    -2,    -3,    -5,    -6,    -8,    -9,   -10},
-    '{    0,     0,     0,     1,     1,     1,     2,     2,     2,     1}
+    '{  -12,   -14,   -15,   -16,   -16,   -15,   -14,   -12,   -10,    -8},
+    '{   33,    29,    23,    17,     9,     5,     1,    -3,    -7,   -10},
+    '{   12,    20,    28,    33,    38,    41,    42,    42,    40,    37},
+    '{  -92,   -88,   -81,   -72,   -61,   -49,   -36,   -23,    -9,     2},
+    '{   68,    34,     3,   -22,   -44,   -62,   -75,   -85,   -91,   -93},
+    '{  432,   405,   373,   339,   302,   263,   223,   183,   143,   105},
+    '{  405,   432,   455,   473,   486,   492,   492,   486,   473,   455},
+    '{   34,    68,   105,   143,   183,   223,   263,   302,   339,   373},
+    '{  -88,   -92,   -93,   -91,   -85,   -75,   -62,   -44,   -22,     3},
+    '{   20,    12,     2,    -9,   -23,   -36,   -49,   -61,   -72,   -81},
+    '{   29,    33,    37,    40,    42,    42,    41,    38,    33,    28},
+    '{  -14,   -12,   -10,    -7,    -3,     1,     5,     9,    17,    23},
+    '{    0,     0,    -8,   -10,   -12,   -14,   -15,   -16,   -16,   -15}
   };
 
 endpackage
