@@ -94,14 +94,13 @@ proc pin_edge_span { inst } {
 # The x spans in um of the core's upright M5 straps of both supplies between
 # two x values, one pitch apart from the core's left edge at the offset, the
 # second strap beside the first at the given spacing. The generator centres the
-# first strap at the offset, so these spans lie half a width east of the straps;
-# flow/strap_check.tcl judges the grid as built.
+# first strap on the offset.
 proc m5_strap_spans { core_left offset pitch width spacing x_low x_high } {
   set spans {}
   set first [expr { int(floor(($x_low - $core_left - $offset) / $pitch)) - 1 }]
   set last [expr { int(ceil(($x_high - $core_left - $offset) / $pitch)) + 1 }]
   for {set k $first} {$k <= $last} {incr k} {
-    set vdd [expr { $core_left + $offset + $k * $pitch }]
+    set vdd [expr { $core_left + $offset + $k * $pitch - $width / 2.0 }]
     set vss [expr { $vdd + $width + $spacing }]
     lappend spans [list $vdd [expr { $vdd + $width }]] [list $vss [expr { $vss + $width }]]
   }
