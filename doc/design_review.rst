@@ -160,6 +160,7 @@ finding. The bench runs are described in :doc:`verification`.
        synthesis by element (``u_pfb.capture[3][15][9]``), so the earlier pass had rested on the check's search by
        behaviour.
      - high
-     - The inner dimensions of the three arrays are packed words (RTL freeze at ``95c2bca``), so every reader names
-       each bit alike. The new RTL is proved equal to that of ``8529a80``.
-     - band sign-off ``rtl``, runs r7 (all 19,008 registers paired by name); ``make equivalence-freeze``
+     - The inner dimensions of the three arrays are packed words (commit ``95c2bca``), so every reader names each bit
+       alike. That RTL was proved equal to that of ``8529a80`` (``make equivalence-freeze FREEZE_COMMIT=8529a80`` at
+       ``95c2bca``).
+     - band sign-off ``rtl``, runs r7 and r8 (every register paired by name)

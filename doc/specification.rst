@@ -233,30 +233,17 @@ The floorplan and its sizes are derived in :doc:`floorplan`, and the constraints
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``8529a80`` ("Write the lane's tap step with fixed part-select positions"). Both
-levels were built from it to GDS and through sign-off's whole run (see the run record r2). The reports, the flat
-timing and the tests called for no functional change: the misses that remained lay in the power grid, and a
-stimulus that broke the ``presetn`` pulse rule was mended in the testbench.
+The RTL is frozen at commit ``a9d6240`` ("Filter bank: design the prototype by least squares against the neighbouring
+subcarriers"). Both levels were synthesized, laid out and signed off from it in run r8. Sign-off's ``rtl`` check pairs
+every register of the band by name, because the arrays whose bits the readers of the source could name differently
+(the lanes' ``u_fir.product``, the filter bank's ``u_pfb.capture`` and the branch accumulators' ``increment``) are
+packed words.
 
-The RTL is frozen at commit ``95c2bca`` ("Pack the inner dimensions of the lanes' products, the captured branches
-and the increments, so that registers pair by name"). Sign-off's ``rtl`` check of the band failed on runs r4 to r6
-with 2,192 registers that had no partner on either side. Its points list showed that they were all the bits of
-three arrays: the lanes' ``u_fir.product``, the filter bank's ``u_pfb.capture`` and the branch accumulators'
-``increment``. The check's reading of the RTL names an unpacked array's bits by the first index and the bit of the
-rest (``u_pfb.capture[3][174]``), while synthesis names them by element (``u_pfb.capture[3][15][9]``), so these
-registers paired only through the check's search by behaviour. In ``95c2bca`` the inner dimensions of the three
-arrays are packed words, and the transform's branch inputs take the packed rows. Every reader then names each
-bit alike. The function is unchanged:
-
-- the band's netlist of ``95c2bca`` is proved equal to that RTL and to the RTL of ``8529a80`` (``make
-  equivalence-freeze``, which must also see the proof fail on a copy whose filter products lose their sign)
-- the unit tests and both testbenches print the same results on both commits
-- sign-off's ``rtl`` check pairs all 19,008 registers of the routed band by name (run r7)
-
-From here on a change to the design is made as an ECO on the routed databases, with any RTL or test change as a
-patch that the build applies to a copy, so that ``make`` rebuilds the frozen design unchanged. The routed dies are
-250.56 x 135.0 um for ``scrx_band`` and 522.72 x 328.32 um for ``scrx_top`` (run r7). The floorplan sizes them
-from the synthesized area, which fell by 0.9% with the packed arrays (see Floorplan).
+A change to the design from here on is made as an ECO on the routed databases, with any RTL or test change as a
+patch that the build applies to a copy, so that ``make`` rebuilds the frozen design unchanged. ``make
+equivalence-freeze`` proves the band's netlist equal to the RTL of the freeze commit, and must see the proof fail on
+a copy whose captured branches are reversed. The routed dies are 251.856 x 135.0 um for ``scrx_band`` and
+525.312 x 328.32 um for ``scrx_top`` (run r8). The floorplan sizes them from the synthesized area (see Floorplan).
 
 .. toctree::
 

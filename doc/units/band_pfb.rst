@@ -78,16 +78,49 @@ apart from the internal rounding given under Arithmetic. This is the input mixed
      - (k - 16) x 84.375 MHz (-675 to -84.375 MHz)
 
 A tone of amplitude A at a channel centre gives A x 64 in that channel, with a constant phase. A full-scale tone
-(amplitude 127) therefore gives 8128, and no input can drive an output beyond 26,916 in magnitude (see Arithmetic).
+(amplitude 127) therefore gives 8128, and no input can drive an output beyond 30,028 in magnitude (see Arithmetic).
 
 Prototype filter
 ----------------
 
-The prototype is a lowpass of 128 taps, a sinc with its cutoff at 50 MHz under a Kaiser window with beta 6.0, taken at
-the input rate of 1.35 GS/s. The taps are rounded to 11-bit two's complement with a DC gain of exactly 8192, and the
-rounding residue is put on the two centre taps, so the filter stays symmetric (``h[l] = h[127 - l]``). The largest tap
-is 605. Taps of 11 bits keep the multipliers about 11% smaller than taps of 12 bits, which would take the alias band
-from -58.0 dB to -62.7 dB.
+The prototype is a lowpass of 128 taps at the input rate of 1.35 GS/s, designed by weighted least squares for
+subcarriers of root-raised-cosine pulses with a roll-off of 0.15. Let ``S(f)`` be the power spectrum of one such
+subcarrier at baseband (a raised cosine, flat to 28.69 MHz and zero from 38.81 MHz) and ``N(f)`` the sum of the
+spectra of the other 15 subcarriers, each centred on its channel and folded into -675 MHz to 675 MHz. The real taps
+``g[l]``, symmetric about 63.5, minimize
+
+.. math::
+
+   \sum_f S(f)\,|G(f) - 1|^2 + \left(10^{1.2} N(f) + 10^{-6}\right) |G(f)|^2
+
+over the 8192 frequencies ``f = 1350 (i - 4096) / 8192`` MHz (``i`` from 0 to 8191), with ``G(f)`` the response of
+``g`` taken about its centre and the DC gain held at 1. The neighbours are thus weighted as if they stood 12 dB above
+the wanted subcarrier. Then ``h[l] = round(8192 g[l])``, and the rounding residue (``8192`` minus the sum of the
+rounded taps) is split equally onto taps 63 and 64, so the DC gain is exactly 8192 and the filter stays symmetric
+(``h[l] = h[127 - l]``). Every tap fits in 10-bit two's complement, and the largest is 492. The table lists the
+first 64 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Values
+   * - 0 to 7
+     - -8, -10, -12, -14, -15, -16, -16, -15
+   * - 8 to 15
+     - -14, -12, -10, -7, -3, 1, 5, 9
+   * - 16 to 23
+     - 17, 23, 29, 33, 37, 40, 42, 42
+   * - 24 to 31
+     - 41, 38, 33, 28, 20, 12, 2, -9
+   * - 32 to 39
+     - -23, -36, -49, -61, -72, -81, -88, -92
+   * - 40 to 47
+     - -93, -91, -85, -75, -62, -44, -22, 3
+   * - 48 to 55
+     - 34, 68, 105, 143, 183, 223, 263, 302
+   * - 56 to 63
+     - 339, 373, 405, 432, 455, 473, 486, 492
 
 .. list-table::
    :header-rows: 1
@@ -95,15 +128,39 @@ from -58.0 dB to -62.7 dB.
    * - Response of the quantized prototype
      - Value
    * - passband ripple up to 33.75 MHz (half the symbol rate)
-     - 0.15 dB
+     - 1.16 dB
    * - -3 dB frequency
-     - 45.4 MHz
+     - 37.3 MHz
+   * - power of the adjacent subcarrier that reaches the channel, root-raised-cosine pulses of roll-off 0.15
+     - -42.6 dB
+   * - the same, raised-cosine pulses of roll-off 0.1
+     - -45.6 dB
    * - gain at the adjacent channel centre (84.375 MHz)
-     - -71.1 dB
+     - -49.3 dB
    * - worst gain beyond 67.5 MHz (the output Nyquist frequency)
-     - -40.4 dB
+     - -39.7 dB
    * - worst gain from 92.8 MHz on, the band that aliases onto a subcarrier
-     - -58.0 dB
+     - -39.7 dB
+
+The figure that counts for a loaded band is the power of a neighbour that reaches the channel over the neighbour's
+occupied band, which starts 84.375 - 33.75 (1 + roll-off) MHz from the channel centre. That part lies below the
+output Nyquist frequency, so it stays in the channel's samples beside the wanted spectrum, and the lane's three T/2
+taps cannot remove it. The passband droop near the band edge, in turn, is within what the lane's taps equalize.
+
+Neighbouring subcarriers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band supports any level of each subcarrier within the lane's operating range (-6 dB to +3 dB of ``L``, see the
+equalizer lane), so neighbours may differ by 9 dB. At that difference two neighbours leave 42.6 - 9 - 3 = 30.6 dB
+below the wanted subcarrier's power in its channel (root-raised-cosine pulses of roll-off 0.15). The band testbench
+run ``neighbours`` carries 16 subcarriers at alternately -6 dB and +3 dB and checks every decision against the
+symbols sent.
+
+The 8-bit input limits the total level. The sum of 16 subcarriers is close to Gaussian, so the input clips once its
+RMS comes within about 10 dB of full scale (39 LSB a component), and the clipping noise falls on every subcarrier
+alike. A weak subcarrier among strong ones suffers first. With the reference model, a subcarrier at -6 dB among 15
+at +1 dB (10.2 dB below full scale) gave no wrong decision in 800, and among 15 at +2 dB (9.2 dB) it gave 3. You
+should therefore keep the band's input at least 10 dB below full scale, as the nominal back-off of 11 dB does.
 
 The script ``model/scrx_model/pfb_design.py`` designs the filter, prints these figures and the worst magnitudes below,
 and writes the package ``band_pfb_coefficients_pkg``. The package holds the taps as a table indexed by multiplier and
@@ -182,47 +239,47 @@ overflow and no stage saturates.
      - sample times tap
      - exact
      - 18
-     - 77,440
+     - 62,976
    * - branch sum
      - sum of 8 products, plus 64
      - exact
      - 18
-     - 107,648
+     - 120,064
    * - capture
      - branch sum, bits 17 to 7
      - add 2^6, shift right by 7
      - 11
-     - 841
+     - 938
    * - first butterfly
      - ``w[q] + w[q + 8]`` and ``w[q] - w[q + 8]``
      - exact
      - 12
-     - 1,682
+     - 1,876
    * - first rotation
      - complex product with :math:`e^{\,j\pi q/8}`
      - add 2^8, shift right by 9
      - 13
-     - 2,379
+     - 2,654
    * - 8-point stage 1
      - butterfly, pairs ``(t, t + 4)``
      - exact
      - 14
-     - 4,758
+     - 5,308
    * - 8-point rotation
      - complex product with :math:`e^{\,j\pi t/4}` on the difference ``t``
      - add 2^8, shift right by 9
      - 14
-     - 6,729
+     - 7,507
    * - 8-point stage 2
      - butterfly, pairs ``(t, t + 2)``
      - exact
      - 15
-     - 13,458
+     - 15,014
    * - 8-point stage 3
      - butterfly, pairs ``(t, t + 1)``, after the values at places 3 and 7 are multiplied by ``j``
      - exact
      - 16
-     - 26,916
+     - 30,028
 
 A rotation by ``(c, s)`` gives ``(a c - b s + 2^8) >> 9`` and ``(a s + b c + 2^8) >> 9`` for the input ``a + jb``,
 with the constants scaled by 2^9. Each constant is a sum of at most five powers of two, and its error is below
@@ -373,12 +430,10 @@ every output port in every cycle.
      - ``rst_n`` low for a few cycles in mid-frame, then traffic again
      - every port, every cycle
 
-Every case passes in the two-state simulator that the sign-off bench uses, and the four-state simulator shows no unknown
-value on ``out_valid`` or ``out_frame_end`` from the second reset edge on, with every port bit-exact. A full-scale tone
-comes out with a gain of 64 within one unit. Its channel is at least 51.3 dB above every other channel. That figure is
-set by the test tone itself, because the 8-bit rounding of a tone at a channel centre repeats every 16 samples and its
-error therefore falls on the other channel centres. The exact formula gives the same figure within 0.2 dB, and the
-filter alone rejects the other channel centres by more than 62 dB.
+Every case passes in the two-state simulator that the sign-off bench uses, with every port bit-exact. A full-scale
+tone comes out with a gain of 64 within one unit, and its channel is at least 48.1 dB above every other channel. The
+prototype's gain at the adjacent channel centre (-49.3 dB) sets that figure, together with the 8-bit rounding of the
+tone, whose error repeats every 16 samples and therefore falls on the other channel centres.
 
 You run the test with ``python3 tests/unit/pfb/run.py``. It prints ``FIGURE tone_isolation_db`` and fails below 40 dB.
 The option ``--build`` moves the testbench and its vectors out of ``build/pfb``.
@@ -386,8 +441,9 @@ The option ``--build`` moves the testbench and its vectors out of ``build/pfb``.
 Size
 ----
 
-The unit is synthesized alone with the project's synthesis script at the band's clock of 740.7 ps, with every register
-kept. The ports are constrained as flop to flop inside the band (150 ps of input and output delay).
+The unit was synthesized alone with the project's synthesis script at the band's clock of 740.7 ps, with every
+register kept, in run r8. The ports are constrained as flop to flop inside the band (150 ps of input and output
+delay).
 
 .. list-table::
    :header-rows: 1
@@ -395,36 +451,15 @@ kept. The ports are constrained as flop to flop inside the band (150 ps of input
    * - Result
      - Value
    * - cells
-     - 40,551
+     - 39,325
    * - flip-flops
-     - 8,331
+     - 8,343
    * - cell area
-     - 5,696 um2
+     - 5,601 um2
    * - worst slack, by the synthesis estimate of the layout
-     - +11.7 ps
-   * - generic gates (open synthesis)
-     - 41,912
+     - +8.5 ps
 
-In the synthesis of the whole band the unit's latest path keeps 6.5 ps. The first rotation takes two cycles because
-in one cycle it missed the clock there by 27 ps.
-
-A synthesis that keeps the modules apart gives the parts below, with 42,788 cells in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells (approximate)
-   * - history (120 samples of 32 bits) with its hold multiplexers
-     - 7,700
-   * - 52 tap multipliers, their sums per place and the coefficient registers
-     - 13,300
-   * - 64 branch accumulators with their increment registers
-     - 8,100
-   * - capture register (11 bits a branch)
-     - 1,400
-   * - two 16-point transforms
-     - 11,600
-
-Every register that holds its value while ``in_valid`` is low (history, accumulators, capture, coefficients) needs a
-hold multiplexer in front, about 5,700 cells in all.
+The history (120 samples of 32 bits), the 52 tap multipliers with their coefficient registers, the 64 branch
+accumulators and the two 16-point transforms make up most of it. Every register that holds its value while
+``in_valid`` is low (history, accumulators, capture, coefficients) needs a hold multiplexer in front. The first
+rotation takes two cycles, because in one cycle it missed the clock.
