@@ -53,7 +53,7 @@ equivalence-final-top: $(TOP_FINAL_NETLIST)
 	$(call tools_final,scrx_top,$(TOP_FINAL_NETLIST))
 
 # The netlist against the RTL of the freeze commit, for a change of the RTL that keeps its function
-FREEZE_COMMIT ?= 8529a80
+FREEZE_COMMIT ?= a9d6240
 TOOLS_FREEZE = $(TOOLS_ROOT)/build/freeze
 TOOLS_FREEZE_SOURCES = $(TOOLS_FREEZE)/$(FREEZE_COMMIT)
 tools_freeze = EQUIVALENCE_THREADS=$(SYNTH_THREADS) EQUIVALENCE_SOURCES=$(TOOLS_FREEZE_SOURCES) \
