@@ -189,6 +189,9 @@ because each band reports at most once every 10 cycles.
    * - 7 + d
      - each band's configuration register takes them, and holds them from cycle 7 + d on
 
+Edges 1 to 4 hold for every access that the decode accepts, so each such access takes its loop slot in the first
+cycle from cycle 4 on in which no report waits.
+
 A lane copies the band's configuration register in the cycle before each ``burst_start`` and keeps the copy for
 the whole burst. Which burst of a lane first runs with the new fields therefore depends only on where cycle 7 + d
 falls against that lane's ``burst_start`` cycles, which the band interface gives for every lane.
