@@ -99,7 +99,8 @@ sends the reset values in this way once, in the cycle after initialization ends,
    * - 8
      - ``enable``
      - 1
-     - 1 lets reports update the loops; with 0 the loops hold and only the error power is accumulated
+     - 1 lets reports update the loops. With 0, reports leave the loops unchanged and only the error power is
+       accumulated, while an ``INCREMENT`` write still sets and broadcasts the increment.
 
 The map holds entry ``e`` on remote ``e`` after reset. The loop state and the error power are zero after reset.
 The sum and the count of ``POWER_*`` saturate at ``0xFFFFFFFF``.
