@@ -146,9 +146,12 @@ A reset of one domain leaves the other working.
    * - ``presetn`` alone
      - Keeps running, with samples, symbols, reports and the loop undisturbed. An access whose request had reached
        the ``clk`` side is carried out there, and its acknowledge falls when the request falls.
-     - The slave drops its request and returns to idle. For 8 ``pclk`` cycles after the release, and then until the
-       acknowledge from ``clk`` is low, it holds ``apb_pready`` low, so an access started in that time waits and is
-       then carried out. An acknowledge of a cut-off access therefore never ends a later one.
+     - The slave drops its request and returns to idle. For 8 ``pclk`` cycles after the synchronized release,
+       which end at the 10th rising ``pclk`` edge after ``presetn`` rises, and then until the acknowledge from
+       ``clk`` is low, it holds ``apb_pready`` low. An access started in that time waits. The slave takes it at the
+       first rising ``pclk`` edge after the 10th at which the acknowledge, through its synchronizer, is low, so at
+       the 11th at the earliest, and edge 1 of the ``CONFIG`` table (Registers, When a CONFIG write takes effect)
+       counts from that edge. An acknowledge of a cut-off access therefore never ends a later one.
 
 Spine pin order
 ---------------
