@@ -68,8 +68,10 @@ The slice needs no order between the two resets, and a reset of one domain leave
      - 7 after ``rst_n`` falls, until the first symbol after the reset
    * - top's ``clk`` logic leaves reset
      - 2 after ``rst_n`` rises
-   * - bands leave reset and take samples
+   * - bands leave reset
      - 3 after ``rst_n`` rises
+   * - first sample taken from the pins
+     - the one that edge 27 after ``rst_n`` rises captures
    * - both top SRAMs initialized, reports accepted, ``STATUS`` ready
      - 130 after ``rst_n`` rises
 
