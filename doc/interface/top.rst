@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, any rate up to 100 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
