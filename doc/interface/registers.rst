@@ -109,10 +109,12 @@ Access timing and errors
 ------------------------
 
 An access is decoded on ``apb_psel``. If the slave is still leaving its own reset when the setup phase comes, the
-access waits with ``apb_pready`` low and is carried out afterwards. While the ready level from the ``clk`` side is
-low (``clk`` reset, the 128 cycles of initialization, and until a request left over from before the reset has
-fallen), every access ends in its first access cycle with ``apb_pslverr``. An access that waits when the ready level
-falls also ends with ``apb_pslverr``. In both cases nothing is written, even when the ``clk`` domain leaves reset
+access waits with ``apb_pready`` low and is carried out afterwards. While the ready level from the ``clk`` side, as
+the slave sees it through its two-stage synchronizer, is low (``clk`` reset, the 128 cycles of initialization, and
+until a request left over from before the reset has fallen), every access ends in its first access cycle with
+``apb_pslverr``. The slave sees a change of that level from the third rising ``pclk`` edge after the change, or from
+the fourth in silicon when the change comes close to an edge. An access that waits when the ready level falls also
+ends with ``apb_pslverr``. In both cases nothing is written, even when the ``clk`` domain leaves reset
 later, and the read data is zero.
 
 An ``apb_pslverr`` caused by a ``clk`` reset can follow an access that was in fact carried out just before the
