@@ -100,8 +100,10 @@ Software
 --------
 
 After initialization, write each subcarrier's remote into the map, and set the equalizer and loop gains in ``CONFIG``
-and ``LOOP`` if the reset values do not suit your link. The frequency loop scales its gain by the number of
-subcarriers on a remote, so one setting serves every remote. Error power accumulates per subcarrier until you clear it.
+and ``LOOP`` if the reset values do not suit your link. Map a subcarrier that carries no signal to a remote that no
+used subcarrier has, because its reports still move that remote's loop. The frequency loop scales its gain by the
+number of subcarriers on a remote, so one setting serves every remote. Error power accumulates per subcarrier until
+you clear it.
 
 Supplies
 --------
