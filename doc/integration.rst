@@ -105,6 +105,13 @@ used subcarrier has, because its reports still move that remote's loop. The freq
 number of subcarriers on a remote, so one setting serves every remote. Error power accumulates per subcarrier until
 you clear it.
 
+No settling time of the frequency loop is promised. At the reset gains the reference model's loop update brings a
+remote's increment within 10% of a 100 kHz step in its laser offset after 31 or 32 rounds of 160 cycles when the
+remote's subcarrier count is a power of two, and after up to 62 rounds for other counts, because the loop divides by
+the count rounded up to a power of two. These figures apply the update once a round for every subcarrier on the
+remote, with a report equal to the residual offset that the increment leaves in that round. The lane's carrier
+recovery delays the reports, so the increment settles later in the receiver.
+
 Supplies
 --------
 
