@@ -19,6 +19,24 @@ REMOTE_MASK = 127
 FILTER_SPAN_SYMBOLS = 12
 QAM_LEVELS = np.array([-3.0, -1.0, 1.0, 3.0])
 
+# The cycle after the release of rst_n in which the band takes its first sample: cycle 24 at the band's port, and at
+# the top's pins cycle 26, because the bands leave reset 3 cycles after the pin and take the pins' samples one
+# cycle late, through the spine's capture register
+BAND_ACCEPT_CYCLES = 24
+TOP_ACCEPT_CYCLES = 3 + 24 - 1
+
+# The filter bank writes nothing for its first 12 frames of 10 samples, a half is 16 frames, and a burst has 8
+# symbols of one subcarrier. Frame n's output is centred on the taken sample 10 n + 9 - 63.5 (the centre of the
+# 128-tap prototype), and symbol m of a burst on the burst's frame 2 m, so output symbol j of a subcarrier, counted
+# from reset, is centred on the taken sample 65.5 + 20 j.
+FILTER_BANK_FILL = 120
+SAMPLES_PER_HALF = 160
+SYMBOLS_PER_HALF = 8
+FIRST_SYMBOL_CENTRE = 10 * 12 + 9 - 63.5
+
+# Sent symbol k of a subcarrier is centred on the stream's sample 20 k - 120 - timing_samples, whatever the pulse
+SYMBOL_LEAD_SAMPLES = FILTER_SPAN_SYMBOLS * SAMPLES_PER_SYMBOL // 2
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 VECTORS = ROOT / "tb" / "vectors"
@@ -28,6 +46,17 @@ def channel_frequency(subcarrier):
     if subcarrier < 8:
         return subcarrier * CHANNEL_SPACING
     return (subcarrier - SUBCARRIERS) * CHANNEL_SPACING
+
+
+def raised_cosine(rolloff, span, samples_per_symbol):
+    time = np.arange(-span * samples_per_symbol // 2, span * samples_per_symbol // 2 + 1) / samples_per_symbol
+    taps = np.zeros(time.size)
+    for index, t in enumerate(time):
+        if rolloff > 0 and abs(abs(2.0 * rolloff * t) - 1.0) < 1e-9:
+            taps[index] = np.pi / 4 * np.sinc(1.0 / (2.0 * rolloff))
+        else:
+            taps[index] = np.sinc(t) * np.cos(np.pi * rolloff * t) / (1.0 - (2.0 * rolloff * t) ** 2)
+    return taps
 
 
 def root_raised_cosine(rolloff, span, samples_per_symbol):
@@ -59,18 +88,36 @@ def laser_phase(rng, length, offset_hz, linewidth_hz):
     return np.exp(1j * phase)
 
 
+def pulse_shape(signal):
+    """The pulse of every subcarrier; a run that gives the input in 16QAM units has a pulse with its centre at 1."""
+    span = signal.get("pulse_span_symbols", FILTER_SPAN_SYMBOLS)
+    if signal.get("pulse", "root_raised_cosine") == "raised_cosine":
+        taps = raised_cosine(signal["rolloff"], span, SAMPLES_PER_SYMBOL)
+    elif signal.get("pulse", "root_raised_cosine") == "root_raised_cosine":
+        taps = root_raised_cosine(signal["rolloff"], span, SAMPLES_PER_SYMBOL)
+    else:
+        raise ValueError("unknown pulse {}".format(signal["pulse"]))
+    if "unit_lsb" in signal:
+        taps = taps / taps[taps.size // 2]
+    return taps
+
+
 def subcarrier_signal(rng, length, subcarrier, offset_hz, signal, pulse):
-    symbols = length // SAMPLES_PER_SYMBOL + FILTER_SPAN_SYMBOLS + 2
+    """The subcarrier's waveform and the symbols it carries, one row a polarization."""
+    half = pulse.size // 2
+    symbols = length // SAMPLES_PER_SYMBOL + 2 * half // SAMPLES_PER_SYMBOL + 2
     polarizations = []
+    sent = []
     for _ in range(2):
         impulses = np.zeros(symbols * SAMPLES_PER_SYMBOL, dtype=complex)
         impulses[::SAMPLES_PER_SYMBOL] = qam16(rng, symbols)
         shaped = np.convolve(impulses, pulse)
-        start = FILTER_SPAN_SYMBOLS * SAMPLES_PER_SYMBOL + signal["timing_samples"]
+        start = half + SYMBOL_LEAD_SAMPLES + signal["timing_samples"]
         polarizations.append(shaped[start:start + length])
+        sent.append(impulses[::SAMPLES_PER_SYMBOL])
     carrier = np.exp(2j * np.pi * channel_frequency(subcarrier) * np.arange(length) / SAMPLE_RATE)
     laser = laser_phase(rng, length, offset_hz, signal["linewidth_khz"] * 1e3)
-    return np.array(polarizations) * carrier * laser
+    return np.array(polarizations) * carrier * laser, np.array(sent)
 
 
 def apply_channel(rng, waveform, signal):
@@ -91,12 +138,20 @@ def apply_channel(rng, waveform, signal):
 
 
 def quantize(rng, waveform, signal):
-    power = np.mean(np.abs(waveform) ** 2) / 2
-    noise_power = power * 10 ** (-signal["snr_db"] / 10)
-    noise = rng.normal(0, np.sqrt(noise_power), waveform.shape) + 1j * rng.normal(0, np.sqrt(noise_power), waveform.shape)
-    noisy = waveform + noise
-    rms = np.sqrt(np.mean(np.abs(noisy) ** 2) / 2)
-    scale = 127.0 * 10 ** (-signal["backoff_db"] / 20) / rms
+    if signal.get("clean", False):
+        noisy = waveform
+    else:
+        power = np.mean(np.abs(waveform) ** 2) / 2
+        noise_power = power * 10 ** (-signal["snr_db"] / 10)
+        noise = rng.normal(0, np.sqrt(noise_power), waveform.shape) + 1j * rng.normal(0, np.sqrt(noise_power), waveform.shape)
+        noisy = waveform + noise
+
+    # One 16QAM unit is unit_lsb at 0 dB where the run says so, else the RMS sits backoff_db below full scale
+    if "unit_lsb" in signal:
+        scale = signal["unit_lsb"]
+    else:
+        rms = np.sqrt(np.mean(np.abs(noisy) ** 2) / 2)
+        scale = 127.0 * 10 ** (-signal["backoff_db"] / 20) / rms
     real = np.clip(np.round(noisy.real * scale), -128, 127).astype(np.int64)
     imag = np.clip(np.round(noisy.imag * scale), -128, 127).astype(np.int64)
     clipped = np.mean((np.abs(real) >= 127) | (np.abs(imag) >= 127))
@@ -114,22 +169,29 @@ def tone_samples(length, tones):
     return np.array([real, real]), np.array([imag, imag]), clipped
 
 
-def band_samples(rng, length, offsets_hz, signal):
+def band_samples(rng, length, offsets_hz, signal, levels_db):
+    sent = []
     if "tones" in signal:
         real, imag, clipped = tone_samples(length, signal["tones"])
     else:
-        pulse = root_raised_cosine(signal["rolloff"], FILTER_SPAN_SYMBOLS, SAMPLES_PER_SYMBOL)
+        pulse = pulse_shape(signal)
         total = np.zeros((2, length), dtype=complex)
         for subcarrier in range(SUBCARRIERS):
-            total += subcarrier_signal(rng, length, subcarrier, offsets_hz[subcarrier], signal, pulse)
-        real, imag, clipped = quantize(rng, apply_channel(rng, total, signal), signal)
+            waveform, symbols = subcarrier_signal(rng, length, subcarrier, offsets_hz[subcarrier], signal, pulse)
+            if levels_db[subcarrier] != 0:
+                waveform = waveform * 10 ** (levels_db[subcarrier] / 20)
+            total += waveform
+            sent.append(symbols)
+        if not signal.get("clean", False):
+            total = apply_channel(rng, total, signal)
+        real, imag, clipped = quantize(rng, total, signal)
 
     # Pack X I, X Q, Y I, Y Q into one word a sample
     words = (real[0] & 0xff) << 24
     words |= (imag[0] & 0xff) << 16
     words |= (real[1] & 0xff) << 8
     words |= imag[1] & 0xff
-    return words, clipped
+    return words, clipped, sent
 
 
 def level_track(cycles, intervals, inside, outside):
@@ -169,12 +231,62 @@ def subcarrier_offsets(signal, remotes):
     return [signal["offsets_khz"][remote] * 1e3 for remote in remotes]
 
 
-def sample_stream(rng, valid, offsets_hz, signal):
+def band_levels(signal, band=0):
+    """Each subcarrier's level in dB against the nominal one, -inf for none: a list for every band, or a list of
+    lists, one a band."""
+    levels = signal.get("levels_db", [0.0] * SUBCARRIERS)
+    if levels and isinstance(levels[0], list):
+        levels = levels[band]
+    if len(levels) != SUBCARRIERS:
+        raise ValueError("levels_db needs 16 levels a band")
+    return levels
+
+
+def sample_stream(rng, valid, offsets_hz, signal, levels_db):
     count = int(valid.sum())
-    words, clipped = band_samples(rng, max(count, 1), offsets_hz, signal)
+    words, clipped, sent = band_samples(rng, max(count, 1), offsets_hz, signal, levels_db)
     data = np.zeros(valid.size, dtype=np.int64)
     data[valid == 1] = words[:count]
-    return data, clipped
+    return data, clipped, sent
+
+
+def checked_window(run, valid, reset, accept_cycles, timing_samples):
+    """The first output symbol of each subcarrier whose decision a run checks, the number checked, and the sent
+    symbol that output symbol 0 carries.
+
+    Output symbol j is centred on the stream's sample n0 + 65.5 + 20 j when n0 samples were offered before the band
+    took its first one, and the sent symbol centred nearest to it is taken. The checked outputs are those of the
+    last decision_rounds completed halves."""
+    release = int(np.flatnonzero(reset == 0)[-1]) + 1
+    if reset[:release].any():
+        raise ValueError("{}: a run that checks decisions has one reset, at its start".format(run["name"]))
+    if "tones" in run.get("signal", {}):
+        raise ValueError("{}: a run that checks decisions sends 16QAM".format(run["name"]))
+    taken_from = release + accept_cycles
+    before = int(valid[:taken_from].sum())
+    halves = (int(valid[taken_from:].sum()) - FILTER_BANK_FILL) // SAMPLES_PER_HALF
+    rounds = run["decision_rounds"]
+    if halves < rounds:
+        raise ValueError("{}: {} rounds to check, {} completed".format(run["name"], rounds, halves))
+    centre = before + FIRST_SYMBOL_CENTRE + SYMBOL_LEAD_SAMPLES + timing_samples
+    offset = round(centre / SAMPLES_PER_SYMBOL)
+    return SYMBOLS_PER_HALF * (halves - rounds), SYMBOLS_PER_HALF * rounds, offset
+
+
+def symbol_part(value):
+    """A 16QAM part at the lane's ideal soft level, 16 for a unit."""
+    return int(round(16 * value)) & 0xff
+
+
+def sent_words(sent, first, count, offset):
+    """The sent symbol of each checked output of every subcarrier, packed as sym_data, subcarrier by subcarrier."""
+    words = []
+    for symbols in sent:
+        for symbol in range(offset + first, offset + first + count):
+            x_pol, y_pol = symbols[0][symbol], symbols[1][symbol]
+            words.append(symbol_part(x_pol.real) << 24 | symbol_part(x_pol.imag) << 16
+                         | symbol_part(y_pol.real) << 8 | symbol_part(y_pol.imag))
+    return words
 
 
 def idle_noise(run, valid, width, stream=0):
@@ -194,9 +306,15 @@ def band_run(defaults, run):
     signal = merged_signal(defaults, run)
     cycles = run["cycles"]
     valid = traffic_valid(run)
-    data, clipped = sample_stream(rng, valid, subcarrier_offsets(signal, signal["remotes"]), signal)
+    data, clipped, sent = sample_stream(rng, valid, subcarrier_offsets(signal, signal["remotes"]), signal, band_levels(signal))
     data |= idle_noise(run, valid, 32)
     reset = level_track(cycles, run.get("reset", []), 0, 1)
+    if "decision_rounds" in run:
+        first, count, offset = checked_window(run, valid, reset, BAND_ACCEPT_CYCLES, signal["timing_samples"])
+        words = sent_words(sent, first, count, offset)
+        write_hex(VECTORS / "band_{}_sent.hex".format(run["name"]), words, 8)
+        print("stimulus band {}: outputs {} to {} of each subcarrier carry sent symbols {} to {}".format(
+            run["name"], first, first + count - 1, offset + first, offset + first + count - 1))
 
     # Place the strobes of the increment table and the configuration
     frq_valid = np.zeros(cycles, dtype=np.int64)
@@ -282,14 +400,26 @@ def top_run(defaults, run):
     clipped = []
     valids = []
     streams = []
+    sent = []
     for band, delay in enumerate(run.get("band_delays", [0] * BANDS)):
         remotes = entries[SUBCARRIERS * band:SUBCARRIERS * (band + 1)]
         offsets_hz = [signal["offsets_khz"].get(str(remote), 0.0) * 1e3 for remote in remotes]
         band_valid = np.concatenate([np.zeros(delay, dtype=valid.dtype), valid[:cycles - delay]])
-        data, band_clipped = sample_stream(rng, band_valid, offsets_hz, signal)
+        data, band_clipped, band_sent = sample_stream(rng, band_valid, offsets_hz, signal, band_levels(signal, band))
         valids.append(band_valid)
         streams.append(data | idle_noise(run, band_valid, 32, band))
         clipped.append(band_clipped)
+        sent.append(band_sent)
+
+    # The sent symbols of the checked outputs, band by band
+    if "decision_rounds" in run:
+        words = []
+        for band in range(BANDS):
+            first, count, offset = checked_window(run, valids[band], reset, TOP_ACCEPT_CYCLES, signal["timing_samples"])
+            words.extend(sent_words(sent[band], first, count, offset))
+            print("stimulus top {} band {}: outputs {} to {} of each subcarrier carry sent symbols {} to {}".format(
+                run["name"], band, first, first + count - 1, offset + first, offset + first + count - 1))
+        write_hex(VECTORS / "top_{}_sent.hex".format(run["name"]), words, 8)
 
     words = []
     for cycle in range(cycles):
