@@ -63,7 +63,8 @@
    "+test=reset_early",
    "+test=edges",
    "+test=overload",
-   "+test=tones"
+   "+test=tones",
+   "+test=neighbours"
   ]
  },
  "spec": "doc/specification.rst",

@@ -17,6 +17,8 @@ ROUND_CYCLES = 160
 SYMBOLS_PER_HALF = 128
 REPORTS_PER_HALF = 16
 SAMPLES_PER_HALF = 160
+SUBCARRIERS = 16
+SYMBOLS_PER_BURST = 8
 
 # Band outputs, data included, are defined from the second cycle after rst_n is first low at the port
 RESET_TO_DEFINED = 2
@@ -32,6 +34,13 @@ DRAIN_CYCLES = 600
 CHECK_VALID = 74
 CHECK_SYMBOL = 75
 CHECK_REPORT = 76
+
+# Meta entries of the decision check: the first checked output symbol of every subcarrier and the number checked
+BAND_META_DECISION_FIRST = 5
+TOP_META_DECISION_FIRST = 7
+
+# Shifts of the outputs against the sent symbols that the alignment is held against
+ALIGNMENT_SHIFTS = (-2, -1, 1, 2)
 
 BANDS = 4
 
@@ -158,6 +167,65 @@ def symbol_quality(symbols):
     return max(figures), sum(figures) / len(figures)
 
 
+def decision_part(value, total, parts):
+    """The 16QAM level (-3, -1, 1, 3) that a soft part falls to, with the mean magnitude total / parts as the outer
+    threshold."""
+    level = 3 if abs(value) * parts >= total else 1
+    return -level if value < 0 else level
+
+
+def quarter_turns(point):
+    """The sent point turned by 0, 1, 2 and 3 quarter turns."""
+    real, imag = point
+    return [(real, imag), (-imag, real), (-real, -imag), (imag, -real)]
+
+
+def polarization_parts(word, polarization):
+    """The signed I and Q bytes of one polarization of a symbol word (X I, X Q, Y I, Y Q from bit 31 down)."""
+    high = 24 - 16 * polarization
+    return signed8(word >> high & 0xFF), signed8(word >> (high - 8) & 0xFF)
+
+
+def wrong_decisions(outputs, sent, first, count, shift=0):
+    """Wrong decisions of each stream and polarization over the checked window, after the best quarter turn.
+
+    outputs holds the soft symbol words of each stream (a subcarrier of a band) in output order, and sent the sent
+    symbol words of every stream's window, one stream after another. Output first + j + shift is held against sent
+    symbol j. Returns {(stream, polarization): (wrong, checked)}."""
+    result = {}
+    for stream, words in enumerate(outputs):
+        rows = [j for j in range(count) if 0 <= first + j + shift < len(words)]
+        for polarization in range(2):
+            soft = [polarization_parts(words[first + j + shift], polarization) for j in rows]
+            sent_parts = [polarization_parts(sent[stream * count + j], polarization) for j in rows]
+            ideal = [tuple(part // 16 for part in point) for point in sent_parts]
+            total = sum(abs(real) + abs(imag) for real, imag in soft)
+            decided = [tuple(decision_part(part, total, 2 * len(soft)) for part in point) for point in soft]
+            wrong = min(sum(1 for point, want in zip(decided, ideal) if point != quarter_turns(want)[turn])
+                        for turn in range(4))
+            result[(stream, polarization)] = (wrong, len(rows))
+    return result
+
+
+def decision_note(outputs, sent, first, count, streams):
+    """The model's wrong decisions, and the alignment held against the outputs shifted by a few symbols."""
+    if len(sent) != streams * count:
+        raise ValueError("the sent symbols hold {} words, not {} streams of {}".format(len(sent), streams, count))
+    if any(len(words) < first + count for words in outputs) or len(outputs) != streams:
+        raise ValueError("the model gives fewer symbols than the checked window ends at ({})".format(first + count))
+    errors = {}
+    for shift in (0,) + ALIGNMENT_SHIFTS:
+        counts = wrong_decisions(outputs, sent, first, count, shift)
+        errors[shift] = (sum(wrong for wrong, _ in counts.values()), sum(checked for _, checked in counts.values()))
+    wrong, checked = errors[0]
+    for shift in ALIGNMENT_SHIFTS:
+        if errors[shift][0] * checked <= wrong * errors[shift][1]:
+            raise ValueError("the sent symbols fit the outputs shifted by {} as well as unshifted".format(shift))
+    shifted = ", ".join("{} at {:+d}".format(errors[shift][0], shift) for shift in ALIGNMENT_SHIFTS)
+    return "model {} wrong decisions of {} in outputs {} to {} of each subcarrier ({} with the outputs shifted)".format(
+        wrong, checked, first, first + count - 1, shifted)
+
+
 def first_defined_cycle(resets):
     for cycle, level in enumerate(resets):
         if level == 0:
@@ -228,6 +296,15 @@ def band_run(run):
     if name == "workload":
         traffic_end = max(cycle for cycle, word in enumerate(inputs) if word["smp_valid"])
         meta[3], meta[4] = figure_window(symbol_cycles, traffic_end)
+
+    # Hold the sent symbols of the checked window against the model's decisions
+    if "decision_rounds" in run:
+        count = SYMBOLS_PER_BURST * run["decision_rounds"]
+        first = SYMBOLS_PER_BURST * counted_halves(inputs) - count
+        meta += [0] * (BAND_META_DECISION_FIRST - len(meta)) + [first, count]
+        outputs = [[data for index, data in symbol_data if index == subcarrier] for subcarrier in range(SUBCARRIERS)]
+        sent = read_hex(VECTORS / "band_{}_sent.hex".format(name))
+        notes.append(decision_note(outputs, sent, first, count, SUBCARRIERS))
     write_hex(VECTORS / "band_{}_meta.hex".format(name), meta, 8)
     worst, mean = symbol_quality(symbol_data)
     return "vectors band {}: {} cycles, {} symbols, {} reports, EVM {:.1f}% mean, {:.1f}% worst{}".format(

@@ -9,6 +9,8 @@ module scrx_band_tb;
   localparam int PROGRESS_CYCLES = 1000;
   localparam int SYMBOLS_PER_ROUND = 128;
   localparam int ROUND_CYCLES = 160;
+  localparam int SUBCARRIERS = 16;
+  localparam int MAX_CHECKED = 512;
 
   // Vector word fields
   localparam int STIMULUS_BITS = 88;
@@ -23,12 +25,20 @@ module scrx_band_tb;
   localparam int META_REPORTS = 2;
   localparam int META_WINDOW_START = 3;
   localparam int META_WINDOW_CYCLES = 4;
+  localparam int META_DECISION_FIRST = 5;
+  localparam int META_DECISION_COUNT = 6;
   localparam int META_ENTRIES = 8;
   localparam logic [31:0] UNCHECKED = 32'hffff_ffff;
 
   logic [STIMULUS_BITS-1:0] stimulus [MAX_CYCLES];
   logic [EXPECT_BITS-1:0] expected [MAX_CYCLES];
   logic [31:0] meta [META_ENTRIES];
+
+  // Decision check: the sent symbols of the checked outputs and the soft symbols that the band delivered for them,
+  // subcarrier by subcarrier
+  logic [31:0] sent [SUBCARRIERS * MAX_CHECKED];
+  logic [31:0] delivered [SUBCARRIERS * MAX_CHECKED];
+  int unsigned delivered_count [SUBCARRIERS] = '{default: 0};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -169,6 +179,106 @@ module scrx_band_tb;
     if (sym_valid === 1'b1 && cycle >= meta[META_WINDOW_START] && cycle < meta[META_WINDOW_START] + meta[META_WINDOW_CYCLES]) begin
       window_symbols++;
     end
+    if (sym_valid === 1'b1 && expected[cycle][CHECK_SYMBOL]) begin
+      keep_symbol(sym_index, sym_data);
+    end
+  endfunction
+
+  // Keep the soft symbol of each checked output; output j of a subcarrier is its j-th symbol since reset
+  function automatic void keep_symbol(logic [3:0] subcarrier, logic [31:0] data);
+    int unsigned place;
+    place = delivered_count[subcarrier] - meta[META_DECISION_FIRST];
+    if (delivered_count[subcarrier] >= meta[META_DECISION_FIRST] && place < meta[META_DECISION_COUNT]) begin
+      delivered[subcarrier * meta[META_DECISION_COUNT] + place] = data;
+    end
+    delivered_count[subcarrier]++;
+  endfunction
+
+  // The 16QAM level (-3, -1, 1, 3) of a soft part, with the mean magnitude total / parts as the outer threshold
+  function automatic int decide(logic [7:0] part, int unsigned total, int unsigned parts);
+    int value;
+    int unsigned magnitude;
+    value = int'($signed(part));
+    magnitude = value < 0 ? -value : value;
+    if (magnitude * parts >= total) begin
+      return value < 0 ? -3 : 3;
+    end
+    return value < 0 ? -1 : 1;
+  endfunction
+
+  // Wrong decisions of one polarization of one subcarrier after the best of the four quarter turns
+  function automatic int unsigned wrong_decisions(int unsigned subcarrier, int unsigned polarization);
+    int unsigned count;
+    int unsigned total;
+    int unsigned wrong [4];
+    int unsigned least;
+    int unsigned high;
+    logic [31:0] word;
+    int real_part;
+    int imag_part;
+    int want_real;
+    int want_imag;
+    int turned;
+    count = meta[META_DECISION_COUNT];
+    high = 31 - 16 * polarization;
+    total = 0;
+    for (int unsigned j = 0; j < count; j++) begin
+      word = delivered[subcarrier * count + j];
+      real_part = int'($signed(word[high -: 8]));
+      imag_part = int'($signed(word[high - 8 -: 8]));
+      total += (real_part < 0 ? -real_part : real_part) + (imag_part < 0 ? -imag_part : imag_part);
+    end
+    wrong = '{default: 0};
+    for (int unsigned j = 0; j < count; j++) begin
+      word = delivered[subcarrier * count + j];
+      real_part = decide(word[high -: 8], total, 2 * count);
+      imag_part = decide(word[high - 8 -: 8], total, 2 * count);
+      word = sent[subcarrier * count + j];
+      want_real = int'($signed(word[high -: 8])) / 16;
+      want_imag = int'($signed(word[high - 8 -: 8])) / 16;
+      for (int turn = 0; turn < 4; turn++) begin
+        if (real_part != want_real || imag_part != want_imag) begin
+          wrong[turn]++;
+        end
+        turned = want_real;
+        want_real = -want_imag;
+        want_imag = turned;
+      end
+    end
+    least = wrong[0];
+    for (int turn = 1; turn < 4; turn++) begin
+      if (wrong[turn] < least) begin
+        least = wrong[turn];
+      end
+    end
+    return least;
+  endfunction
+
+  // Compare every decision of the checked window with the symbol sent
+  function automatic void check_decisions();
+    int unsigned wrong;
+    int unsigned all_wrong;
+    int unsigned count;
+    count = meta[META_DECISION_COUNT];
+    all_wrong = 0;
+    for (int unsigned subcarrier = 0; subcarrier < SUBCARRIERS; subcarrier++) begin
+      if (delivered_count[subcarrier] < meta[META_DECISION_FIRST] + count) begin
+        $display("BENCH FAIL subcarrier %0d delivered %0d symbols, the checked window ends at %0d", subcarrier,
+                 delivered_count[subcarrier], meta[META_DECISION_FIRST] + count);
+        failures++;
+        continue;
+      end
+      for (int unsigned polarization = 0; polarization < 2; polarization++) begin
+        wrong = wrong_decisions(subcarrier, polarization);
+        all_wrong += wrong;
+        if (wrong > 0) begin
+          $display("BENCH FAIL subcarrier %0d polarization %s: %0d wrong decisions of %0d", subcarrier,
+                   polarization == 0 ? "X" : "Y", wrong, count);
+          failures++;
+        end
+      end
+    end
+    $display("FIGURE wrong_decisions %0d of %0d", all_wrong, 2 * SUBCARRIERS * count);
   endfunction
 
   function automatic void summarize();
@@ -186,6 +296,9 @@ module scrx_band_tb;
       if (window_symbols * ROUND_CYCLES != SYMBOLS_PER_ROUND * meta[META_WINDOW_CYCLES]) begin
         fail($sformatf("%0d symbols in the %0d-cycle window", window_symbols, meta[META_WINDOW_CYCLES]));
       end
+    end
+    if (meta[META_DECISION_COUNT] != 0) begin
+      check_decisions();
     end
     if (mismatches > 0) begin
       fail($sformatf("%0d cycles differ from the model", mismatches));
@@ -215,8 +328,12 @@ module scrx_band_tb;
     $readmemh(path, stimulus);
     path = $sformatf("tb/vectors/band_%s_expect.hex", test_name);
     $readmemh(path, expected);
+    if (meta[META_DECISION_COUNT] != 0) begin
+      path = $sformatf("tb/vectors/band_%s_sent.hex", test_name);
+      $readmemh(path, sent, 0, SUBCARRIERS * meta[META_DECISION_COUNT] - 1);
+    end
     cycles = meta[META_CYCLES];
-    if (cycles == 0 || cycles > MAX_CYCLES) begin
+    if (cycles == 0 || cycles > MAX_CYCLES || meta[META_DECISION_COUNT] > MAX_CHECKED) begin
       $display("BENCH FAIL no vectors for run %s", test_name);
       $finish(0);
     end
