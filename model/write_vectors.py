@@ -444,6 +444,7 @@ def top_run(run):
     seen = {}
     symbol_cycles = []
     symbols = [0] * BANDS
+    symbol_data = [[] for _ in range(BANDS)]
     lanes = len(model.bands[0].schedules)
     starts = [[] for _ in range(lanes)]
     tags = [{} for _ in range(lanes)]
@@ -463,6 +464,8 @@ def top_run(run):
         words.append(top_expect_word(outputs, defined, [int(cycle >= data_from)] * BANDS))
         for band in range(BANDS):
             symbols[band] += valids[band]
+            if valids[band] and cycle >= data_from:
+                symbol_data[band].append((outputs["sym{}_index".format(band)], outputs["sym{}_data".format(band)]))
         if valids[0]:
             symbol_cycles.append(cycle)
         for index, address in samples.get(cycle, []):
@@ -537,6 +540,24 @@ def top_run(run):
     if name == "workload":
         traffic_end = max(cycle for cycle, word in enumerate(band_words) if word["smp_valid"])
         meta[3], meta[4] = figure_window(symbol_cycles, traffic_end)
+
+    # Hold the sent symbols of the checked window against the model's decisions, every band's subcarriers in turn
+    if "decision_rounds" in run:
+        count = SYMBOLS_PER_BURST * run["decision_rounds"]
+        release = max(cycle for cycle, level in enumerate(resets) if level == 0) + 1
+        accept = release + TOP_RESET_TO_BAND + RESET_TO_ACCEPT - 1
+        firsts = set()
+        for band in range(BANDS):
+            accepted = sum(word["smp{}_valid".format(band)] for word in inputs[accept:])
+            firsts.add(SYMBOLS_PER_BURST * ((accepted - FILTER_BANK_FILL) // SAMPLES_PER_HALF) - count)
+        if len(firsts) != 1:
+            raise ValueError("{}: the bands complete different numbers of halves".format(name))
+        first = firsts.pop()
+        meta += [0] * (TOP_META_DECISION_FIRST - len(meta)) + [first, count]
+        outputs = [[data for index, data in symbol_data[band] if index == subcarrier]
+                   for band in range(BANDS) for subcarrier in range(SUBCARRIERS)]
+        sent = read_hex(VECTORS / "top_{}_sent.hex".format(name))
+        notes.append(decision_note(outputs, sent, first, count, BANDS * SUBCARRIERS))
     write_hex(VECTORS / "top_{}_meta.hex".format(name), meta, 8)
     return "vectors top {}: {} cycles, {} symbols, {} transfers{}".format(
         name, len(inputs), symbols, len(accesses), "".join("; " + note for note in notes))

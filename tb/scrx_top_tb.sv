@@ -15,6 +15,9 @@ module scrx_top_tb;
   localparam int ACCESS_TIMEOUT = 200;
   localparam int PRESET_QUIET_PCLK = 10;
   localparam int PRESET_LOW_PCLK = 3;
+  localparam int SUBCARRIERS = 16;
+  localparam int STREAMS = BANDS * SUBCARRIERS;
+  localparam int MAX_CHECKED = 256;
 
   // Vector word fields
   localparam int STIMULUS_BITS = 136;
@@ -33,7 +36,9 @@ module scrx_top_tb;
   localparam int META_WINDOW_CYCLES = 4;
   localparam int META_CLK_PERIOD = 5;
   localparam int META_PCLK_PHASE = 6;
-  localparam int META_ENTRIES = 8;
+  localparam int META_DECISION_FIRST = 7;
+  localparam int META_DECISION_COUNT = 8;
+  localparam int META_ENTRIES = 10;
   localparam logic [31:0] UNCHECKED = 32'hffff_ffff;
 
   // Access kinds and outcomes
@@ -52,6 +57,12 @@ module scrx_top_tb;
   logic [EXPECT_BITS-1:0] expected [MAX_CYCLES];
   logic [ACCESS_BITS-1:0] accesses [MAX_ACCESSES];
   logic [31:0] meta [META_ENTRIES];
+
+  // Decision check: the sent symbols of the checked outputs and the soft symbols that the top delivered for them,
+  // each band's subcarriers in turn
+  logic [31:0] sent [STREAMS * MAX_CHECKED];
+  logic [31:0] delivered [STREAMS * MAX_CHECKED];
+  int unsigned delivered_count [STREAMS] = '{default: 0};
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -276,8 +287,108 @@ module scrx_top_tb;
         if (cycle >= meta[META_WINDOW_START] && cycle < meta[META_WINDOW_START] + meta[META_WINDOW_CYCLES]) begin
           window_symbols[band]++;
         end
+        if (expected[cycle][CHECK_SYMBOL + band]) begin
+          keep_symbol(SUBCARRIERS * band + int'(sym_index[band]), sym_data[band]);
+        end
       end
     end
+  endfunction
+
+  // Keep the soft symbol of each checked output; output j of a subcarrier is its j-th symbol since reset
+  function automatic void keep_symbol(int unsigned stream, logic [31:0] data);
+    int unsigned place;
+    place = delivered_count[stream] - meta[META_DECISION_FIRST];
+    if (delivered_count[stream] >= meta[META_DECISION_FIRST] && place < meta[META_DECISION_COUNT]) begin
+      delivered[stream * meta[META_DECISION_COUNT] + place] = data;
+    end
+    delivered_count[stream]++;
+  endfunction
+
+  // The 16QAM level (-3, -1, 1, 3) of a soft part, with the mean magnitude total / parts as the outer threshold
+  function automatic int decide(logic [7:0] part, int unsigned total, int unsigned parts);
+    int value;
+    int unsigned magnitude;
+    value = int'($signed(part));
+    magnitude = value < 0 ? -value : value;
+    if (magnitude * parts >= total) begin
+      return value < 0 ? -3 : 3;
+    end
+    return value < 0 ? -1 : 1;
+  endfunction
+
+  // Wrong decisions of one polarization of one subcarrier after the best of the four quarter turns
+  function automatic int unsigned wrong_decisions(int unsigned stream, int unsigned polarization);
+    int unsigned count;
+    int unsigned total;
+    int unsigned wrong [4];
+    int unsigned least;
+    int unsigned high;
+    logic [31:0] word;
+    int real_part;
+    int imag_part;
+    int want_real;
+    int want_imag;
+    int turned;
+    count = meta[META_DECISION_COUNT];
+    high = 31 - 16 * polarization;
+    total = 0;
+    for (int unsigned j = 0; j < count; j++) begin
+      word = delivered[stream * count + j];
+      real_part = int'($signed(word[high -: 8]));
+      imag_part = int'($signed(word[high - 8 -: 8]));
+      total += (real_part < 0 ? -real_part : real_part) + (imag_part < 0 ? -imag_part : imag_part);
+    end
+    wrong = '{default: 0};
+    for (int unsigned j = 0; j < count; j++) begin
+      word = delivered[stream * count + j];
+      real_part = decide(word[high -: 8], total, 2 * count);
+      imag_part = decide(word[high - 8 -: 8], total, 2 * count);
+      word = sent[stream * count + j];
+      want_real = int'($signed(word[high -: 8])) / 16;
+      want_imag = int'($signed(word[high - 8 -: 8])) / 16;
+      for (int turn = 0; turn < 4; turn++) begin
+        if (real_part != want_real || imag_part != want_imag) begin
+          wrong[turn]++;
+        end
+        turned = want_real;
+        want_real = -want_imag;
+        want_imag = turned;
+      end
+    end
+    least = wrong[0];
+    for (int turn = 1; turn < 4; turn++) begin
+      if (wrong[turn] < least) begin
+        least = wrong[turn];
+      end
+    end
+    return least;
+  endfunction
+
+  // Compare every decision of the checked window with the symbol sent
+  function automatic void check_decisions();
+    int unsigned wrong;
+    int unsigned all_wrong;
+    int unsigned count;
+    count = meta[META_DECISION_COUNT];
+    all_wrong = 0;
+    for (int unsigned stream = 0; stream < STREAMS; stream++) begin
+      if (delivered_count[stream] < meta[META_DECISION_FIRST] + count) begin
+        $display("BENCH FAIL band %0d subcarrier %0d delivered %0d symbols, the checked window ends at %0d",
+                 stream / SUBCARRIERS, stream % SUBCARRIERS, delivered_count[stream], meta[META_DECISION_FIRST] + count);
+        failures++;
+        continue;
+      end
+      for (int unsigned polarization = 0; polarization < 2; polarization++) begin
+        wrong = wrong_decisions(stream, polarization);
+        all_wrong += wrong;
+        if (wrong > 0) begin
+          $display("BENCH FAIL band %0d subcarrier %0d polarization %s: %0d wrong decisions of %0d",
+                   stream / SUBCARRIERS, stream % SUBCARRIERS, polarization == 0 ? "X" : "Y", wrong, count);
+          failures++;
+        end
+      end
+    end
+    $display("FIGURE wrong_decisions %0d of %0d", all_wrong, 2 * STREAMS * count);
   endfunction
 
   // Play the clk-domain stream
@@ -439,6 +550,9 @@ module scrx_top_tb;
         fail($sformatf("%0d symbols in the %0d-cycle window", least, meta[META_WINDOW_CYCLES]));
       end
     end
+    if (meta[META_DECISION_COUNT] != 0) begin
+      check_decisions();
+    end
     if (mismatches > 0) begin
       fail($sformatf("%0d cycles differ from the model", mismatches));
     end
@@ -471,8 +585,13 @@ module scrx_top_tb;
       path = $sformatf("tb/vectors/top_%s_apb.hex", test_name);
       $readmemh(path, accesses);
     end
+    if (meta[META_DECISION_COUNT] != 0) begin
+      path = $sformatf("tb/vectors/top_%s_sent.hex", test_name);
+      $readmemh(path, sent, 0, STREAMS * meta[META_DECISION_COUNT] - 1);
+    end
     cycles = meta[META_CYCLES];
-    if (cycles == 0 || cycles > MAX_CYCLES || meta[META_ACCESSES] > MAX_ACCESSES) begin
+    if (cycles == 0 || cycles > MAX_CYCLES || meta[META_ACCESSES] > MAX_ACCESSES ||
+        meta[META_DECISION_COUNT] > MAX_CHECKED) begin
       $display("BENCH FAIL no vectors for run %s", test_name);
       $finish(0);
     end
