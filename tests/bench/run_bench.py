@@ -205,6 +205,19 @@ def timed_too_early(lines):
     return index, (int(lines[index], 16) ^ int(lines[index - 1], 16)) & mask
 
 
+def middle_sent_symbol(lines):
+    """Turn the sign of X I in the middle sent symbol of subcarrier 1, so that one decision turns wrong."""
+    count = len(lines) // 16
+    return count + count // 2, 0xe0 << 24
+
+
+def wrong_decisions(figures):
+    for line in figures:
+        if line.startswith("FIGURE wrong_decisions"):
+            return int(line.split()[2])
+    return None
+
+
 def shorten(path, damage):
     """Rewrite a vector file with damage(lines), and return the original text."""
     original = path.read_text()
@@ -218,11 +231,16 @@ def self_test(binaries):
              ("top", "registers", "apb", lambda path: corrupt(path, first_checked_read), ""),
              ("top", "workload", "input", lambda path: shorten(path, short_preset), ""),
              ("top", "config_traffic", "apb", lambda path: corrupt(path, timed_too_early), ""),
-             ("top", "config_traffic", "meta", lambda path: path.read_text(), " +period_ns=0.75")]
+             ("top", "config_traffic", "meta", lambda path: path.read_text(), " +period_ns=0.75"),
+             ("band", "neighbours", "sent", lambda path: corrupt(path, middle_sent_symbol), "")]
     results = []
     for bench, name, kind, damage, plusargs in cases:
         if bench not in binaries:
             continue
+
+        # A damaged sent symbol must add a wrong decision, whether the run passes or not
+        if kind == "sent":
+            before = wrong_decisions(run(bench, binaries[bench], "+test=" + name, 0)[4])
         path = VECTORS / "{}_{}_{}.hex".format(bench, name, kind)
         original = damage(path)
         try:
@@ -230,8 +248,13 @@ def self_test(binaries):
         finally:
             path.write_text(original)
         caught = not result[2]
+        if kind == "sent":
+            after = wrong_decisions(result[4])
+            caught = caught and before is not None and after is not None and after > before
         what = "a damaged {} file".format(kind) if not plusargs else "a run with{}".format(plusargs)
         print("{} self-test {} {}: {} is {}".format("pass" if caught else "FAIL", bench, name, what, "caught" if caught else "missed"), flush=True)
+        if kind == "sent":
+            print("    {} wrong decisions with the sent symbols as written, {} with one damaged".format(before, after))
         for line in result[5]:
             print("    " + line)
         results.append((bench, "self-test " + name, caught, result[3], [], []))
