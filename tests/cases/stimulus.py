@@ -306,7 +306,8 @@ def band_run(defaults, run):
     signal = merged_signal(defaults, run)
     cycles = run["cycles"]
     valid = traffic_valid(run)
-    data, clipped, sent = sample_stream(rng, valid, subcarrier_offsets(signal, signal["remotes"]), signal, band_levels(signal))
+    offsets_hz = subcarrier_offsets(signal, signal["remotes"])
+    data, clipped, sent = sample_stream(rng, valid, offsets_hz, signal, band_levels(signal))
     data |= idle_noise(run, valid, 32)
     reset = level_track(cycles, run.get("reset", []), 0, 1)
     if "decision_rounds" in run:
