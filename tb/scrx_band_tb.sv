@@ -278,7 +278,9 @@ module scrx_band_tb;
         end
       end
     end
-    $display("FIGURE wrong_decisions %0d of %0d", all_wrong, 2 * SUBCARRIERS * count);
+    // Sign-off reads a figure as a name and one number
+    $display("FIGURE wrong_decisions %0d", all_wrong);
+    $display("FIGURE decisions_checked %0d", 2 * SUBCARRIERS * count);
   endfunction
 
   function automatic void summarize();
