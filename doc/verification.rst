@@ -4,8 +4,9 @@ Verification
 Two self-checking testbenches verify the design at its ports: ``scrx_band_tb`` for one band and ``scrx_top_tb`` for
 the whole slice. Each drives the design from vector files and compares every ``clk``-domain output with the reference
 model (the package ``scrx_model``) in every cycle. The model is bit-exact and cycle-exact at the ports, so one
-differing bit in one cycle fails a run. The benches were written from the interface and unit specifications, not
-from the RTL.
+differing bit in one cycle fails a run. Two runs also compare the 16QAM decisions of their last rounds with the
+symbols sent, so that they fail on a wrong decision that the model shares. The benches were written from the
+interface and unit specifications, not from the RTL.
 
 Each bench has several runs, selected with ``+test=NAME``. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` and stops
 itself after 50 us (band) or 100 us (top) of simulated time, so a hung design cannot stall the flow. The benches use no
@@ -41,8 +42,8 @@ to run a few runs, and ``--random-start SEED`` to start every flip-flop and memo
 gate-level runs do.
 
 Sign-off runs the benches on the vectors that stand in ``tb/vectors/``, so write them before it with
-``python3 tests/bench/run_bench.py --vectors-only``. The model needs about a minute on three cores for both
-benches, most of it for the three long laser offset runs.
+``python3 tests/bench/run_bench.py --vectors-only``. The stimulus and the model need about 40 seconds on three cores
+for both benches, most of it for the three long laser offset runs.
 
 Stimulus
 --------
@@ -101,6 +102,46 @@ Two other signals cover the limits. ``overload`` drives the band at 2 dB back-of
 samples clip. ``tones`` puts a tone of amplitude 118 at the centre of the Nyquist channel (subcarrier 8) and a weak one
 300 kHz beside the centre of subcarrier 3.
 
+Loaded runs
+~~~~~~~~~~~
+
+A run can set any parameter above in its own ``signal`` table, and the options below shape the loaded runs, which put
+each subcarrier at its own level on a clean input. With none of them set a run's input is the nominal signal above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Option
+     - Default
+     - Effect
+   * - ``levels_db``
+     - 0 dB for every subcarrier
+     - each subcarrier's level against the nominal one: 16 levels for every band, or at the top one list of 16 a
+       band
+   * - ``pulse``
+     - ``root_raised_cosine``
+     - ``raised_cosine`` gives raised-cosine pulses of the roll-off, which carry each symbol alone at its centre
+   * - ``pulse_span_symbols``
+     - 12
+     - the length of the pulse in symbols, centred on its symbol
+   * - ``clean``
+     - false
+     - no noise and no channel (rotation, echo, skew); the linewidth and the laser offsets stay as set
+   * - ``unit_lsb``
+     - none, the back-off rule
+     - one 16QAM unit is this many LSB at 0 dB, with the pulse scaled to 1 at its centre; 4 LSB puts a subcarrier at
+       the lane's level ``L`` of 256 at unit taps
+   * - ``decision_rounds``
+     - none
+     - a run option, not a signal one: the decisions of the run's last rounds are checked against the symbols sent
+       (see Decisions below)
+
+The symbol grid is the same for both pulses and every span: symbol ``k`` of a subcarrier is centred on sample
+``20 k - 120 - timing_samples`` of the run's sample stream. The input is still rounded and clipped to 8 bits. At
+4 LSB a unit, a band with half its subcarriers at +3 dB and half at -6 dB has its RMS about 10.5 dB below full scale,
+close to the nominal back-off, and clips in about 0.1% of its samples.
+
 Checks
 ------
 
@@ -142,6 +183,10 @@ Checks
    * - timed writes
      - a timed ``CONFIG`` write starts in the cycle that its vectors give, and a run with timed writes has vectors made
        for the bench's own ``clk`` period and ``pclk`` phase
+   * - decisions
+     - in runs with ``decision_rounds``, every decision of the last rounds of every subcarrier and polarization
+       equals the symbol sent, after the best quarter turn; the run prints ``FIGURE wrong_decisions`` and
+       ``FIGURE decisions_checked``
 
 An APB write changes the model at the latest cycle at which it can land, and a write that the model must follow
 exactly has to land before the first report of its run or after the last one has drained. A timed ``CONFIG`` write is
@@ -155,6 +200,58 @@ one user per SRAM port, the corner-turn bank rules and the 12-cycle report path 
 
 The ``pclk`` phase is chosen so that no ``pclk`` edge meets a ``clk`` edge. At the stated period ``clk`` runs at
 740 ps, and every ``pclk`` edge falls 5 ps from the nearest ``clk`` edge.
+
+Decisions
+~~~~~~~~~
+
+The model is bit-exact, so comparing with it cannot show a wrong decision that the model shares, such as one caused
+by the filter bank's prototype. A run with ``decision_rounds = R`` therefore also checks the decisions of the last
+``R`` completed halves of every subcarrier against the symbols sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Rule
+   * - sent symbols
+     - ``stimulus.py`` writes ``tb/vectors/band_NAME_sent.hex`` (``top_NAME_sent.hex``): one word for each checked
+       output symbol, subcarrier after subcarrier (at the top, the subcarriers of band 0 first), packed as
+       ``sym_data`` with the ideal levels -48, -16, 16 and 48. The bench reads it with ``$readmemh``.
+   * - alignment
+     - from the band interface. The band takes its first sample in cycle 24 after ``rst_n`` rises, which is cycle 26
+       at the top's pins, because the bands leave reset 3 cycles after the pin and take the samples one cycle late.
+       Frame ``n`` is made of taken samples ``10 n`` to ``10 n + 9`` and centred on ``10 n + 9 - 63.5`` (the centre
+       of the 128-tap prototype). The first 12 frames fill the filter bank, so round ``r`` reads frames
+       ``12 + 16 r`` to ``27 + 16 r``, and symbol ``m`` of a burst is centred on the burst's frame ``2 m``. Output
+       symbol ``j = 8 r + m`` of a subcarrier, counted from reset (symbols of one subcarrier leave in time order),
+       is therefore centred on taken sample ``65.5 + 20 j``, and it carries the sent symbol centred nearest to it. With ``n0`` samples offered before the first one taken,
+       that is symbol ``j + round((n0 + 185.5 + timing_samples) / 20)``, symbol ``j + 10`` in both runs. A run that
+       checks decisions has one reset, at its start.
+   * - window
+     - the last ``R`` completed halves, counted by the rule of the completed halves: outputs ``8 (H - R)`` to
+       ``8 H - 1`` of each subcarrier, where ``H`` is the number of halves. The vector writer puts the first output
+       and the count in the meta file (entries 5 and 6 at the band, 7 and 8 at the top).
+   * - decision
+     - each soft part falls to -3, -1, 1 or 3: its sign, and the outer level where its magnitude is at least the
+       mean magnitude of the I and Q parts of its subcarrier and polarization over the window. This is the lane's
+       own threshold rule. The threshold is taken from the data because the tap update brings the output level to
+       ``L`` only over a few hundred bursts: in ``neighbours`` the mean magnitude of the -6 dB subcarriers is 27.5
+       to 29.6 in the checked rounds, against 32 when settled.
+   * - quarter turn
+     - the decisions of each subcarrier and polarization are compared with the sent symbols turned by each of the
+       four quarter turns, and the turn with the fewest wrong decisions counts, so a slip within the window counts
+       as wrong decisions
+   * - verdict
+     - every wrong decision counts. A subcarrier and polarization with any fails the run with a line such as
+       ``BENCH FAIL subcarrier 4 polarization X: 3 wrong decisions of 256`` (``BENCH FAIL band 0 subcarrier 2
+       ...`` at the top), and so does a subcarrier that delivers fewer symbols than the window needs. The run prints
+       the count and the number of decisions checked as two figures, ``FIGURE wrong_decisions 0`` and
+       ``FIGURE decisions_checked 8192``, because sign-off reads a figure as a name and one number.
+   * - cross-check
+     - the vector writer applies the same rule to the model's outputs and prints its wrong decisions. It refuses
+       the vectors unless the sent symbols fit the outputs better as aligned than with the outputs shifted by -2,
+       -1, +1 or +2 symbols, where nine decisions in ten are wrong.
 
 Band runs
 ---------
@@ -201,6 +298,12 @@ Band runs
      - a full-scale tone in the Nyquist channel, with the LMS step at its largest (a shift of 0), so that the taps
        run to their limits and the filter output saturates both ways
      -
+   * - ``neighbours``
+     - every even subcarrier at -6 dB between two odd ones at +3 dB (subcarrier 8 between 7 and 9, across the band's
+       edge), independent 16QAM on the clean input (raised-cosine pulses of roll-off 0.1 over 14 symbols, 4 LSB a
+       unit, no offset), 96 halves at the reset configuration; the 8,192 decisions of rounds 64 to 95 are checked
+       against the symbols sent, after the -6 dB subcarriers have locked (by round 25)
+     -
 
 Top runs
 --------
@@ -237,12 +340,16 @@ Top runs
        remotes with 3, 10 and 20 subcarriers, so that each step of the count scaling is used
      -
    * - ``offset_one``
-     - a -220 kHz laser offset on a remote with one subcarrier, at the loop's reset gains; the increment must end
-       within 10% of the offset
+     - six remotes with laser offsets of 150, -90, 60, -220, 40 and 100 kHz, one subcarrier each, at the loop's
+       reset gains, on a fully loaded slice: every subcarrier of the four bands carries 16QAM at a level from -6 to
+       +3 dB, with weak subcarriers between strong ones (bands 0 and 1 alternate -6 and +3 dB), on the clean input
+       of ``neighbours``. The increment of the -220 kHz remote must end within 10% of the offset, and the 16,384
+       decisions of rounds 100 to 115 are checked against the symbols sent.
      - R1
    * - ``offset_gain``
-     - ``offset_one`` with the loop gains raised through ``LOOP`` (a proportional shift of 3 and an integral shift of
-       11)
+     - the six offsets of ``offset_one`` on the clean channel below, with the loop gains raised through ``LOOP`` (a
+       proportional shift of 3 and an integral shift of 11); the increment of the -220 kHz remote must end within
+       10% of the offset
      - R1
    * - ``offset_all``
      - all 64 subcarriers on one remote with a 150 kHz offset; the increment converges because the correction is
@@ -272,8 +379,9 @@ Top runs
        back at the end
      -
 
-The three offset runs use a clean channel (40 dB SNR, no rotation, echo, skew or linewidth), because the lane's
-loops need more than a few hundred bursts to lock on the nominal channel.
+``offset_gain`` and ``offset_all`` use a clean channel (40 dB SNR, no rotation, echo, skew or linewidth), and
+``offset_one`` the clean input with no noise, because the lane's loops need more than a few hundred bursts to lock on
+the nominal channel.
 
 ``config_traffic`` is the thirteenth top run. The design description holds the other twelve, the most that
 sign-off's bench check allows, so the sign-off configuration of the top lists ``config_traffic`` as a further bench of
@@ -292,19 +400,26 @@ Results
      - Runs passed
      - Notes
    * - ``scrx_band``
-     - 10 of 10
-     - ``symbols_per_20_cycles`` 16.00, and the runs take 0.5 s together
+     - 11 of 11
+     - ``symbols_per_20_cycles`` 16.00, ``wrong_decisions`` 0 and ``decisions_checked`` 8192 in ``neighbours``,
+       and the runs take 0.5 s together
    * - ``scrx_top``
      - 13 of 13
-     - ``symbols_per_20_cycles`` 16.00, and the runs take 5 s together
+     - ``symbols_per_20_cycles`` 16.00, ``wrong_decisions`` 0 and ``decisions_checked`` 16384 in
+       ``offset_one``, and the runs take 4 s together
 
 Every run of both benches also passes from random starts (``--random-start 3``).
 
 The vector writer reports a report-to-table latency of 9 to 12 cycles for every loop update of the top runs, so the
 longest update meets the limit of 12 cycles exactly. At the loop's reset gains (a proportional shift of 4 and an
-integral shift of 12) the increment of the remote in ``offset_one`` ends at -57,155 against its target of -54,681,
-and at the raised gains of ``offset_gain`` it ends at -56,176. With 64 subcarriers on one remote the count scaling
-settles the increment at 39,233 against 37,283.
+integral shift of 12) the increment of the -220 kHz remote in ``offset_one`` ends at -57,055 against its target of
+-54,681, and at the raised gains of ``offset_gain`` it ends at -55,579. With 64 subcarriers on one remote the count
+scaling settles the increment at 39,269 against 37,283.
+
+The vector writer gives the same wrong decisions for the model as the benches give for the RTL: none of 8,192 in
+``neighbours`` and none of 16,384 in ``offset_one``. With the outputs shifted against the sent symbols by one or two
+symbols it counts 7,506 to 7,565 wrong decisions in ``neighbours`` and 14,708 to 14,981 in ``offset_one``, so the
+alignment holds.
 
 Each bench was seen to fail on a bad input. ``run_bench.py --self-test`` flips one bit of an expected symbol in the
 band's ``workload`` run and of an expected read in the top's ``registers`` run, and both runs then fail. It also
@@ -312,7 +427,9 @@ ends the first ``presetn`` pulse of the top's ``workload`` after 20 ``clk`` cycl
 ``presetn was low for 1 pclk edges, fewer than 3``. It moves the second timed write of ``config_traffic`` into the
 cycle of the transfer before it, and the run fails with ``apb 1 is timed for cycle 800, but the transfer before it
 ended in cycle 878``, and it runs ``config_traffic`` at a 0.75 ns period, which fails because its vectors were made
-for 740 ps. ``config_traffic`` itself was seen to fail when a copy of the model outside the repository landed every
+for 740 ps. It turns the sign of X I in the middle sent symbol of subcarrier 1 of ``neighbours``, and the run then
+fails with ``BENCH FAIL subcarrier 1 polarization X: 1 wrong decisions of 256``; this case passes only when the run
+fails with more wrong decisions than on the file as written. ``config_traffic`` itself was seen to fail when a copy of the model outside the repository landed every
 timed write one cycle early (613 cycles differ from the model) and one cycle late (83 cycles differ). The checks
 added for the sign-off mutants were each seen to fail on the mutant that they answer (see below).
 
@@ -547,3 +664,14 @@ against the model cycle by cycle. A ``LOOP``, ``MAP`` or ``INCREMENT`` write in 
 model places only ``CONFIG`` writes on a cycle. The bench leaves two ``pclk`` cycles between transfers, so no run
 shows a ``CONFIG`` write that the slave takes after the start of its access phase, and no timed write meets a ``clk``
 reset. The laser offset runs do not use the nominal channel.
+
+Decisions are checked against the symbols sent only in ``neighbours`` and ``offset_one``, on a clean input, and only
+after the subcarriers have locked, so no run checks the decisions while a subcarrier acquires. With other seeds the
+-6 dB subcarriers of ``neighbours`` took up to 44 rounds to lock at the reset configuration.
+
+The 8-bit input limits the decisions as well as the filter bank. With half the subcarriers at +3 dB and 4 LSB a unit
+the input clips in about 0.1% of its samples, and a clip of 17 LSB or more beyond full scale beside a symbol can
+turn a decision of a -6 dB subcarrier, whatever the filter bank does: with seed 21 in place of 42, ``neighbours``
+gives 3 wrong decisions of 8,192, each at one of the two largest clips of its checked rounds (34.8 and 17.3 LSB).
+The seed of ``neighbours`` leaves no clip above 12.8 LSB in the checked rounds. In ``offset_one`` the largest clip
+in the checked rounds is 19.7 LSB, in band 0, and it turns no decision.
