@@ -127,20 +127,19 @@ each subcarrier at its own level on a clean input. With none of them set a run's
      - the length of the pulse in symbols, centred on its symbol
    * - ``clean``
      - false
-     - no noise and no channel (rotation, echo, skew); the linewidth and the laser offsets stay as set
+     - no noise and no channel (rotation, echo, skew), with the linewidth and the laser offsets as set
    * - ``unit_lsb``
      - none, the back-off rule
-     - one 16QAM unit is this many LSB at 0 dB, with the pulse scaled to 1 at its centre; 4 LSB puts a subcarrier at
-       the lane's level ``L`` of 256 at unit taps
+     - one 16QAM unit is this many LSB at 0 dB, with the pulse scaled to 1 at its centre, in place of the back-off.
+       At 4 LSB a subcarrier is at the lane's level ``L`` of 256 at unit taps.
    * - ``decision_rounds``
      - none
-     - a run option, not a signal one: the decisions of the run's last rounds are checked against the symbols sent
-       (see Decisions below)
+     - checks the decisions of the run's last rounds against the symbols sent (see Decisions below), and is set on
+       the run and not in its signal
 
-The symbol grid is the same for both pulses and every span: symbol ``k`` of a subcarrier is centred on sample
-``20 k - 120 - timing_samples`` of the run's sample stream. The input is still rounded and clipped to 8 bits. At
-4 LSB a unit, a band with half its subcarriers at +3 dB and half at -6 dB has its RMS about 10.5 dB below full scale,
-close to the nominal back-off, and clips in about 0.1% of its samples.
+Symbol ``k`` of a subcarrier is centred on sample ``20 k - 120 - timing_samples`` of the run's sample stream, for
+both pulses and every span. The input is still rounded and clipped to 8 bits. At 4 LSB a unit, a band with half its
+subcarriers at +3 dB and half at -6 dB has its RMS about 10.5 dB below full scale, close to the nominal back-off.
 
 Checks
 ------
@@ -185,8 +184,8 @@ Checks
        for the bench's own ``clk`` period and ``pclk`` phase
    * - decisions
      - in runs with ``decision_rounds``, every decision of the last rounds of every subcarrier and polarization
-       equals the symbol sent, after the best quarter turn; the run prints ``FIGURE wrong_decisions`` and
-       ``FIGURE decisions_checked``
+       equals the symbol sent, after the best quarter turn. The run prints ``FIGURE wrong_decisions`` and
+       ``FIGURE decisions_checked``.
 
 An APB write changes the model at the latest cycle at which it can land, and a write that the model must follow
 exactly has to land before the first report of its run or after the last one has drained. A timed ``CONFIG`` write is
@@ -215,41 +214,41 @@ by the filter bank's prototype. A run with ``decision_rounds = R`` therefore als
    * - Step
      - Rule
    * - sent symbols
-     - ``stimulus.py`` writes ``tb/vectors/band_NAME_sent.hex`` (``top_NAME_sent.hex``): one word for each checked
-       output symbol, subcarrier after subcarrier (at the top, the subcarriers of band 0 first), packed as
-       ``sym_data`` with the ideal levels -48, -16, 16 and 48. The bench reads it with ``$readmemh``.
+     - ``stimulus.py`` writes one word for each checked output symbol to ``tb/vectors/band_NAME_sent.hex`` (or
+       ``top_NAME_sent.hex``), subcarrier after subcarrier and at the top band after band. Each word is packed as
+       ``sym_data`` with the ideal levels -48, -16, 16 and 48, and the bench reads the file with ``$readmemh``.
    * - alignment
-     - from the band interface. The band takes its first sample in cycle 24 after ``rst_n`` rises, which is cycle 26
-       at the top's pins, because the bands leave reset 3 cycles after the pin and take the samples one cycle late.
-       Frame ``n`` is made of taken samples ``10 n`` to ``10 n + 9`` and centred on ``10 n + 9 - 63.5`` (the centre
-       of the 128-tap prototype). The first 12 frames fill the filter bank, so round ``r`` reads frames
-       ``12 + 16 r`` to ``27 + 16 r``, and symbol ``m`` of a burst is centred on the burst's frame ``2 m``. Output
-       symbol ``j = 8 r + m`` of a subcarrier, counted from reset (symbols of one subcarrier leave in time order),
-       is therefore centred on taken sample ``65.5 + 20 j``, and it carries the sent symbol centred nearest to it. With ``n0`` samples offered before the first one taken,
+     - The band takes its first sample in cycle 24 after ``rst_n`` rises, which is cycle 26 at the top's pins, because
+       the bands leave reset 3 cycles after the pin and take the samples one cycle late. Frame ``n`` is made of taken
+       samples ``10 n`` to ``10 n + 9`` and centred on ``10 n + 9 - 63.5`` (the centre of the 128-tap prototype). The
+       first 12 frames fill the filter bank, so round ``r`` reads frames ``12 + 16 r`` to ``27 + 16 r``, and symbol
+       ``m`` of a burst is centred on the burst's frame ``2 m``. Output symbol ``j = 8 r + m`` of a subcarrier, counted
+       from reset (symbols of one subcarrier leave in time order), is therefore centred on taken sample ``65.5 + 20 j``,
+       and it carries the sent symbol centred nearest to it. With ``n0`` samples offered before the first one taken,
        that is symbol ``j + round((n0 + 185.5 + timing_samples) / 20)``, symbol ``j + 10`` in both runs. A run that
        checks decisions has one reset, at its start.
    * - window
-     - the last ``R`` completed halves, counted by the rule of the completed halves: outputs ``8 (H - R)`` to
-       ``8 H - 1`` of each subcarrier, where ``H`` is the number of halves. The vector writer puts the first output
-       and the count in the meta file (entries 5 and 6 at the band, 7 and 8 at the top).
+     - The checked outputs of each subcarrier are ``8 (H - R)`` to ``8 H - 1``, where ``H`` is the number of
+       completed halves by the rule above. The vector writer puts the first output and the count in the meta file
+       (entries 5 and 6 at the band, 7 and 8 at the top).
    * - decision
-     - each soft part falls to -3, -1, 1 or 3: its sign, and the outer level where its magnitude is at least the
-       mean magnitude of the I and Q parts of its subcarrier and polarization over the window. This is the lane's
-       own threshold rule. The threshold is taken from the data because the tap update brings the output level to
-       ``L`` only over a few hundred bursts: in ``neighbours`` the mean magnitude of the -6 dB subcarriers is 27.5
-       to 29.6 in the checked rounds, against 32 when settled.
+     - Each soft part falls to -3, -1, 1 or 3 with its own sign. It takes the outer level where its magnitude is at
+       least the mean magnitude of the I and Q parts of its subcarrier and polarization over the window, which is
+       the lane's own threshold rule. The threshold is taken from the data because the tap update brings the output
+       level to ``L`` only over a few hundred bursts. In ``neighbours`` the mean magnitude of the -6 dB subcarriers
+       is 27.5 to 29.6 in the checked rounds, against 32 when settled.
    * - quarter turn
-     - the decisions of each subcarrier and polarization are compared with the sent symbols turned by each of the
-       four quarter turns, and the turn with the fewest wrong decisions counts, so a slip within the window counts
-       as wrong decisions
+     - The decisions of each subcarrier and polarization are compared with the sent symbols turned by each of the
+       four quarter turns, and the turn with the fewest wrong decisions counts. A slip within the window therefore
+       shows as wrong decisions.
    * - verdict
-     - every wrong decision counts. A subcarrier and polarization with any fails the run with a line such as
+     - Every wrong decision counts. A subcarrier and polarization with any fails the run with a line such as
        ``BENCH FAIL subcarrier 4 polarization X: 3 wrong decisions of 256`` (``BENCH FAIL band 0 subcarrier 2
        ...`` at the top), and so does a subcarrier that delivers fewer symbols than the window needs. The run prints
        the count and the number of decisions checked as two figures, ``FIGURE wrong_decisions 0`` and
        ``FIGURE decisions_checked 8192``, because sign-off reads a figure as a name and one number.
    * - cross-check
-     - the vector writer applies the same rule to the model's outputs and prints its wrong decisions. It refuses
+     - The vector writer applies the same rule to the model's outputs and prints its wrong decisions. It refuses
        the vectors unless the sent symbols fit the outputs better as aligned than with the outputs shifted by -2,
        -1, +1 or +2 symbols, where nine decisions in ten are wrong.
 
@@ -301,8 +300,8 @@ Band runs
    * - ``neighbours``
      - every even subcarrier at -6 dB between two odd ones at +3 dB (subcarrier 8 between 7 and 9, across the band's
        edge), independent 16QAM on the clean input (raised-cosine pulses of roll-off 0.1 over 14 symbols, 4 LSB a
-       unit, no offset), 96 halves at the reset configuration; the 8,192 decisions of rounds 64 to 95 are checked
-       against the symbols sent, after the -6 dB subcarriers have locked (by round 25)
+       unit, no offset), 96 halves at the reset configuration. The 8,192 decisions of rounds 64 to 95 are checked
+       against the symbols sent, after the -6 dB subcarriers have locked by round 25.
      -
 
 Top runs
@@ -348,8 +347,8 @@ Top runs
      - R1
    * - ``offset_gain``
      - the six offsets of ``offset_one`` on the clean channel below, with the loop gains raised through ``LOOP`` (a
-       proportional shift of 3 and an integral shift of 11); the increment of the -220 kHz remote must end within
-       10% of the offset
+       proportional shift of 3 and an integral shift of 11). The increment of the -220 kHz remote must end within
+       10% of the offset.
      - R1
    * - ``offset_all``
      - all 64 subcarriers on one remote with a 150 kHz offset; the increment converges because the correction is
@@ -428,10 +427,11 @@ ends the first ``presetn`` pulse of the top's ``workload`` after 20 ``clk`` cycl
 cycle of the transfer before it, and the run fails with ``apb 1 is timed for cycle 800, but the transfer before it
 ended in cycle 878``, and it runs ``config_traffic`` at a 0.75 ns period, which fails because its vectors were made
 for 740 ps. It turns the sign of X I in the middle sent symbol of subcarrier 1 of ``neighbours``, and the run then
-fails with ``BENCH FAIL subcarrier 1 polarization X: 1 wrong decisions of 256``; this case passes only when the run
-fails with more wrong decisions than on the file as written. ``config_traffic`` itself was seen to fail when a copy of the model outside the repository landed every
-timed write one cycle early (613 cycles differ from the model) and one cycle late (83 cycles differ). The checks
-added for the sign-off mutants were each seen to fail on the mutant that they answer (see below).
+fails with ``BENCH FAIL subcarrier 1 polarization X: 1 wrong decisions of 256``. This case passes only when the run
+fails with more wrong decisions than on the file as written. ``config_traffic`` itself was seen to fail when a copy
+of the model outside the repository landed every timed write one cycle early (613 cycles differ from the model) and
+one cycle late (83 cycles differ). The checks added for the sign-off mutants were each seen
+to fail on the mutant that they answer (see below).
 
 Sign-off
 --------
@@ -671,7 +671,7 @@ after the subcarriers have locked, so no run checks the decisions while a subcar
 
 The 8-bit input limits the decisions as well as the filter bank. With half the subcarriers at +3 dB and 4 LSB a unit
 the input clips in about 0.1% of its samples, and a clip of 17 LSB or more beyond full scale beside a symbol can
-turn a decision of a -6 dB subcarrier, whatever the filter bank does: with seed 21 in place of 42, ``neighbours``
+turn a decision of a -6 dB subcarrier whatever the filter bank does. With seed 21 in place of 42, ``neighbours``
 gives 3 wrong decisions of 8,192, each at one of the two largest clips of its checked rounds (34.8 and 17.3 LSB).
 The seed of ``neighbours`` leaves no clip above 12.8 LSB in the checked rounds. In ``offset_one`` the largest clip
 in the checked rounds is 19.7 LSB, in band 0, and it turns no decision.

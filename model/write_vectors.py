@@ -35,11 +35,11 @@ CHECK_VALID = 74
 CHECK_SYMBOL = 75
 CHECK_REPORT = 76
 
-# Meta entries of the decision check: the first checked output symbol of every subcarrier and the number checked
+# Meta entries of the decision check, the first checked output symbol and the count
 BAND_META_DECISION_FIRST = 5
 TOP_META_DECISION_FIRST = 7
 
-# Shifts of the outputs against the sent symbols that the alignment is held against
+# Output shifts that the alignment must beat
 ALIGNMENT_SHIFTS = (-2, -1, 1, 2)
 
 BANDS = 4
@@ -208,7 +208,7 @@ def wrong_decisions(outputs, sent, first, count, shift=0):
 
 
 def decision_note(outputs, sent, first, count, streams):
-    """The model's wrong decisions, and the alignment held against the outputs shifted by a few symbols."""
+    """The model's wrong decisions, with the alignment held against outputs shifted by a few symbols."""
     if len(sent) != streams * count:
         raise ValueError("the sent symbols hold {} words, not {} streams of {}".format(len(sent), streams, count))
     if any(len(words) < first + count for words in outputs) or len(outputs) != streams:
@@ -541,7 +541,7 @@ def top_run(run):
         traffic_end = max(cycle for cycle, word in enumerate(band_words) if word["smp_valid"])
         meta[3], meta[4] = figure_window(symbol_cycles, traffic_end)
 
-    # Hold the sent symbols of the checked window against the model's decisions, every band's subcarriers in turn
+    # Hold the sent symbols against the model's decisions, band by band
     if "decision_rounds" in run:
         count = SYMBOLS_PER_BURST * run["decision_rounds"]
         release = max(cycle for cycle, level in enumerate(resets) if level == 0) + 1

@@ -34,8 +34,7 @@ module scrx_band_tb;
   logic [EXPECT_BITS-1:0] expected [MAX_CYCLES];
   logic [31:0] meta [META_ENTRIES];
 
-  // Decision check: the sent symbols of the checked outputs and the soft symbols that the band delivered for them,
-  // subcarrier by subcarrier
+  // Sent and delivered symbols of the checked outputs
   logic [31:0] sent [SUBCARRIERS * MAX_CHECKED];
   logic [31:0] delivered [SUBCARRIERS * MAX_CHECKED];
   int unsigned delivered_count [SUBCARRIERS] = '{default: 0};
@@ -184,7 +183,7 @@ module scrx_band_tb;
     end
   endfunction
 
-  // Keep the soft symbol of each checked output; output j of a subcarrier is its j-th symbol since reset
+  // Keep the soft symbols of the checked outputs
   function automatic void keep_symbol(logic [3:0] subcarrier, logic [31:0] data);
     int unsigned place;
     place = delivered_count[subcarrier] - meta[META_DECISION_FIRST];
@@ -278,7 +277,7 @@ module scrx_band_tb;
         end
       end
     end
-    // Sign-off reads a figure as a name and one number
+    // Print the count and the total apart, because sign-off reads a figure as a name and one number
     $display("FIGURE wrong_decisions %0d", all_wrong);
     $display("FIGURE decisions_checked %0d", 2 * SUBCARRIERS * count);
   endfunction

@@ -58,8 +58,7 @@ module scrx_top_tb;
   logic [ACCESS_BITS-1:0] accesses [MAX_ACCESSES];
   logic [31:0] meta [META_ENTRIES];
 
-  // Decision check: the sent symbols of the checked outputs and the soft symbols that the top delivered for them,
-  // each band's subcarriers in turn
+  // Sent and delivered symbols of the checked outputs
   logic [31:0] sent [STREAMS * MAX_CHECKED];
   logic [31:0] delivered [STREAMS * MAX_CHECKED];
   int unsigned delivered_count [STREAMS] = '{default: 0};
@@ -294,7 +293,7 @@ module scrx_top_tb;
     end
   endfunction
 
-  // Keep the soft symbol of each checked output; output j of a subcarrier is its j-th symbol since reset
+  // Keep the soft symbols of the checked outputs
   function automatic void keep_symbol(int unsigned stream, logic [31:0] data);
     int unsigned place;
     place = delivered_count[stream] - meta[META_DECISION_FIRST];
@@ -388,7 +387,7 @@ module scrx_top_tb;
         end
       end
     end
-    // Sign-off reads a figure as a name and one number
+    // Print the count and the total apart, because sign-off reads a figure as a name and one number
     $display("FIGURE wrong_decisions %0d", all_wrong);
     $display("FIGURE decisions_checked %0d", 2 * STREAMS * count);
   endfunction

@@ -19,9 +19,8 @@ REMOTE_MASK = 127
 FILTER_SPAN_SYMBOLS = 12
 QAM_LEVELS = np.array([-3.0, -1.0, 1.0, 3.0])
 
-# The cycle after the release of rst_n in which the band takes its first sample: cycle 24 at the band's port, and at
-# the top's pins cycle 26, because the bands leave reset 3 cycles after the pin and take the pins' samples one
-# cycle late, through the spine's capture register
+# Cycle after the release of rst_n in which the band takes its first sample, at the band's port and at the top's
+# pins. The bands leave reset 3 cycles after the pin and take the pins' samples one cycle late.
 BAND_ACCEPT_CYCLES = 24
 TOP_ACCEPT_CYCLES = 3 + 24 - 1
 
@@ -89,7 +88,7 @@ def laser_phase(rng, length, offset_hz, linewidth_hz):
 
 
 def pulse_shape(signal):
-    """The pulse of every subcarrier; a run that gives the input in 16QAM units has a pulse with its centre at 1."""
+    """Pulse of every subcarrier, scaled to 1 at its centre for an input in 16QAM units."""
     span = signal.get("pulse_span_symbols", FILTER_SPAN_SYMBOLS)
     if signal.get("pulse", "root_raised_cosine") == "raised_cosine":
         taps = raised_cosine(signal["rolloff"], span, SAMPLES_PER_SYMBOL)
@@ -232,8 +231,7 @@ def subcarrier_offsets(signal, remotes):
 
 
 def band_levels(signal, band=0):
-    """Each subcarrier's level in dB against the nominal one, -inf for none: a list for every band, or a list of
-    lists, one a band."""
+    """Subcarrier levels of one band in dB against the nominal level, from one list for every band or one a band."""
     levels = signal.get("levels_db", [0.0] * SUBCARRIERS)
     if levels and isinstance(levels[0], list):
         levels = levels[band]
@@ -279,7 +277,7 @@ def symbol_part(value):
 
 
 def sent_words(sent, first, count, offset):
-    """The sent symbol of each checked output of every subcarrier, packed as sym_data, subcarrier by subcarrier."""
+    """Sent symbol of each checked output, packed as sym_data, subcarrier by subcarrier."""
     words = []
     for symbols in sent:
         for symbol in range(offset + first, offset + first + count):
