@@ -138,8 +138,9 @@ each subcarrier at its own level on a clean input. With none of them set a run's
        the run and not in its signal
 
 Symbol ``k`` of a subcarrier is centred on sample ``20 k - 120 - timing_samples`` of the run's sample stream, for
-both pulses and every span. The input is still rounded and clipped to 8 bits. At 4 LSB a unit, a band with half its
-subcarriers at +3 dB and half at -6 dB has its RMS about 10.5 dB below full scale, close to the nominal back-off.
+both pulses and every span. The input is still rounded and clipped to 8 bits. At 4 LSB a unit, 16 subcarriers at
+0 dB put the input's RMS 11.1 dB below full scale, and a band whose subcarriers alternate between +3 dB and -6 dB
+puts it 10.6 dB below.
 
 Checks
 ------
@@ -235,8 +236,8 @@ by the filter bank's prototype. A run with ``decision_rounds = R`` therefore als
      - Each soft part falls to -3, -1, 1 or 3 with its own sign. It takes the outer level where its magnitude is at
        least the mean magnitude of the I and Q parts of its subcarrier and polarization over the window, which is
        the lane's own threshold rule. The threshold is taken from the data because the tap update brings the output
-       level to ``L`` only over a few hundred bursts. In ``neighbours`` the mean magnitude of the -6 dB subcarriers
-       is 27.5 to 29.6 in the checked rounds, against 32 when settled.
+       level to ``L`` only over a few hundred bursts, so the soft values of a -6 dB subcarrier still lie below the
+       settled levels in the checked rounds.
    * - quarter turn
      - The decisions of each subcarrier and polarization are compared with the sent symbols turned by each of the
        four quarter turns, and the turn with the fewest wrong decisions counts. A slip within the window therefore
@@ -298,10 +299,11 @@ Band runs
        run to their limits and the filter output saturates both ways
      -
    * - ``neighbours``
-     - every even subcarrier at -6 dB between two odd ones at +3 dB (subcarrier 8 between 7 and 9, across the band's
-       edge), independent 16QAM on the clean input (raised-cosine pulses of roll-off 0.1 over 14 symbols, 4 LSB a
-       unit, no offset), 96 halves at the reset configuration. The 8,192 decisions of rounds 64 to 95 are checked
-       against the symbols sent, after the -6 dB subcarriers have locked by round 25.
+     - every subcarrier at an end of the lane's range, +3 dB or -6 dB, with subcarriers 1, 3, 9 and 11 at -6 dB
+       between two neighbours at +3 dB, independent 16QAM on the clean input (raised-cosine pulses of roll-off 0.1
+       over 14 symbols, 4 LSB a unit, no offset), so that the input's RMS is 11.5 dB below full scale. It runs 96
+       halves at the reset configuration, and the 8,192 decisions of rounds 64 to 95 are checked against the
+       symbols sent.
      -
 
 Top runs
@@ -341,8 +343,9 @@ Top runs
    * - ``offset_one``
      - six remotes with laser offsets of 150, -90, 60, -220, 40 and 100 kHz, one subcarrier each, at the loop's
        reset gains, on a fully loaded slice: every subcarrier of the four bands carries 16QAM at a level from -6 to
-       +3 dB, with weak subcarriers between strong ones (bands 0 and 1 alternate -6 and +3 dB), on the clean input
-       of ``neighbours``. The increment of the -220 kHz remote must end within 10% of the offset, and the 16,384
+       +3 dB, with weak subcarriers between strong ones (bands 0 and 1 at the levels of ``neighbours``, one of them
+       shifted by a subcarrier), on the clean input of ``neighbours``, with every band's RMS at least 11.2 dB below
+       full scale. The increment of the -220 kHz remote must end within 10% of the offset, and the 16,384
        decisions of rounds 100 to 115 are checked against the symbols sent.
      - R1
    * - ``offset_gain``
@@ -417,8 +420,10 @@ scaling settles the increment at 39,269 against 37,283.
 
 The vector writer gives the same wrong decisions for the model as the benches give for the RTL: none of 8,192 in
 ``neighbours`` and none of 16,384 in ``offset_one``. With the outputs shifted against the sent symbols by one or two
-symbols it counts 7,506 to 7,565 wrong decisions in ``neighbours`` and 14,708 to 14,981 in ``offset_one``, so the
-alignment holds.
+symbols it counts 7,461 to 7,541 wrong decisions in ``neighbours`` and 14,708 to 14,981 in ``offset_one``, so the
+alignment holds. With the prototype filter that preceded the least-squares design (a sinc cut off at 50 MHz under a
+Kaiser window), the model makes 660 of the 8,192 decisions of ``neighbours`` and 2,030 of the 16,384 of
+``offset_one`` wrong, so both runs fail on it.
 
 Each bench was seen to fail on a bad input. ``run_bench.py --self-test`` flips one bit of an expected symbol in the
 band's ``workload`` run and of an expected read in the top's ``registers`` run, and both runs then fail. It also
@@ -669,9 +674,10 @@ Decisions are checked against the symbols sent only in ``neighbours`` and ``offs
 after the subcarriers have locked, so no run checks the decisions while a subcarrier acquires. With other seeds the
 -6 dB subcarriers of ``neighbours`` took up to 44 rounds to lock at the reset configuration.
 
-The 8-bit input limits the decisions as well as the filter bank. With half the subcarriers at +3 dB and 4 LSB a unit
-the input clips in about 0.1% of its samples, and a clip of 17 LSB or more beyond full scale beside a symbol can
-turn a decision of a -6 dB subcarrier whatever the filter bank does. With seed 21 in place of 42, ``neighbours``
-gives 3 wrong decisions of 8,192, each at one of the two largest clips of its checked rounds (34.8 and 17.3 LSB).
-The seed of ``neighbours`` leaves no clip above 12.8 LSB in the checked rounds. In ``offset_one`` the largest clip
-in the checked rounds is 19.7 LSB, in band 0, and it turns no decision.
+The 8-bit input limits the decisions as well as the filter bank (see the filter bank's Neighbouring subcarriers).
+A clip of about 17 LSB or more beyond full scale beside a symbol can turn a decision of a -6 dB subcarrier whatever
+the filter bank does. With the subcarriers alternating between -6 dB and +3 dB (RMS 10.6 dB below full scale), the
+model made 0 to 3 of the 8,192 decisions of a ``neighbours`` window wrong with five seeds (21, 41, 42, 46 and 47).
+With the levels of ``neighbours`` (11.5 dB) and two other patterns at 11.2 and 11.9 dB, it made none wrong with any
+of the five seeds. The benches check decisions only on inputs at least 11.2 dB below full scale.
+
