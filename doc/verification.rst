@@ -680,4 +680,3 @@ the filter bank does. With the subcarriers alternating between -6 dB and +3 dB (
 model made 0 to 3 of the 8,192 decisions of a ``neighbours`` window wrong with five seeds (21, 41, 42, 46 and 47).
 With the levels of ``neighbours`` (11.5 dB) and two other patterns at 11.2 and 11.9 dB, it made none wrong with any
 of the five seeds. The benches check decisions only on inputs at least 11.2 dB below full scale.
-
