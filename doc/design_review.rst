@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began. Each finding below came with a failing
 case, and the plan was changed before the RTL was written. A second reading of the plan later added the findings S1
 to S4, which were settled in the RTL and the specification. Closing both levels to sign-off added C1 to C4, found
-in the sign-off runs and in the mutant check. The last column names the bench run, assertion or flow run that covers each
-finding. The bench runs are described in :doc:`verification`.
+in the sign-off runs and in the mutant check, and runs of a fully loaded band added C5. The last column names the
+bench run, assertion or flow run that covers each finding. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,14 @@ finding. The bench runs are described in :doc:`verification`.
        alike. That RTL was proved equal to that of ``8529a80`` (``make equivalence-freeze FREEZE_COMMIT=8529a80`` at
        ``95c2bca``).
      - band sign-off ``rtl``, runs r7 and r8 (every register paired by name)
+   * - C5
+     - With every subcarrier of a band on, 16QAM decisions went wrong: 7 to 14 of 8,000 with all 16 at 0 dB, and
+       56 to 258 of 800 for a subcarrier at -6 dB between two at +3 dB. The prototype, a sinc cut off at 50 MHz, passed
+       the near band edge of each neighbour (-10 dB at 54 MHz). That part lies below the output Nyquist frequency, and
+       the lane's three T/2 taps cannot remove it. The response table gave only the neighbour's centre and the alias
+       band, so it did not show the leakage.
+     - high
+     - The prototype is a least-squares design that weights the neighbours 12 dB above the wanted subcarrier. It
+       passes -42.6 dB of an adjacent subcarrier's power (root-raised-cosine, roll-off 0.15), and the filter bank
+       section gives that figure and the input level that a band of weak and strong subcarriers needs.
+     - band run ``neighbours`` and top run ``offset_one``, whose decisions are checked against the symbols sent; run r8

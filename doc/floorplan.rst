@@ -110,17 +110,16 @@ and the hold buffers of both corners are in. The routed band of run r3 held 17,1
    A_\mathrm{core} = \frac{1.1352\,A + A_\mathrm{macro}}{0.62}
 
 The ten macros take 3,290 um2 (four ``fakeregfile_128x64`` of 8.36 by 33.6 um and six ``fakeram7_128x64`` of 16.72 by
-21.6 um). The band at ``LANES = 2`` has 108,444 cells of 14,947 um2 (run r7), which gives a core of 32,674 um2.
+21.6 um). The band at ``LANES = 2`` has 109,417 cells of 15,069 um2 (run r8), which gives a core of 32,897 um2.
 
 The shape follows from the top. The top's outline must be near 1.6:1, and it holds two bands across and two up, one
 channel each way, a south strip and outer margins. With the band core *W* by *H*, the die of the top is
 2 *W* + 25.9 um wide and 2 *H* + 63.2 um high, so *W* follows from
-2 *W* :sup:`2` + (25.9 - 1.6 x 63.2) *W* - 3.2 *A*\ :sub:`core` = 0, which gives 248.2 um. The height then takes the
+2 *W* :sup:`2` + (25.9 - 1.6 x 63.2) *W* - 3.2 *A*\ :sub:`core` = 0, which gives 249.0 um. The height then takes the
 nearest step of 2.16 um (a common step of rows and M4 tracks), 131.76 um, and the width the steps of 0.432 um (a common
-step of sites and M5 tracks) that hold the area, 248.4 um. The core exceeds its area by 0.17%, and the die is 250.56
-by 135.0 um, 33,826 um2 against the outline goal of 34,100 um2. Up to run r6 the band had 109,569 cells of
-15,088 um2 and a die of 252.288 by 135.0 um. Packing three arrays at the second RTL freeze took 0.9% off the
-synthesized area, so the die became 1.728 um narrower and the top 3.456 um narrower. Rounding both sides up, as the first floorplans did,
+step of sites and M5 tracks) that hold the area, 249.696 um. The core exceeds its area by 0.01%, and the die is
+251.856 by 135.0 um, 34,001 um2 against the outline goal of 34,100 um2. Rounding both sides up, as the first
+floorplans did,
 added 1.6% to the core and left the routed band at 61.3%. ``flow/floorplan.py`` repeats this for each new netlist and
 prints the figures.
 
@@ -248,8 +247,8 @@ Size
 
 The top's die is two band dies across and two up with a channel of 10.8 um between them (the limit is 12 um), a south
 strip of 40.5 um and margins of 5.4 um on the west, east and north. The strip holds the 33.6 um top SRAMs with a
-macro halo and two rows to spare. With the band above this gives a die of 523.6 by 332.6 um, a ratio of 1.57 once both
-levels are rounded up to the grids.
+macro halo and two rows to spare. With the band of run r8 this gives a die of 525.312 by 328.32 um, a ratio of 1.60
+once both levels are rounded up to the grids.
 
 .. list-table::
    :header-rows: 1
