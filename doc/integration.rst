@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-``scrx_top`` is a hard macro of 522.72 by 328.32 um that holds four copies of the ``scrx_band`` partition and the
+``scrx_top`` is a hard macro of 525.312 by 328.32 um that holds four copies of the ``scrx_band`` partition and the
 top's own logic. This section is for you if you place it in the hub DSP. It gives what the chip around the slice
 must provide, what the slice does at its pins, and where each view comes from. The ports and registers themselves
-are specified in :doc:`interface`. The figures are those of the build of release 1.1 (run r7, see :doc:`release`)
+are specified in :doc:`interface`. The figures are those of the build of release 1.2 (run r8, see :doc:`release`)
 unless a section names another run. Sign-off says SIGNOFF PASS at both levels on that build, and the open items at
 the end say what sign-off samples or leaves out, each with its figure.
 
@@ -34,15 +34,15 @@ The two clocks have no phase relation, and every path between them passes a sync
 enter at the south-west corner beside ``rst_n`` and ``presetn``, and the slice's own trees distribute them.
 
 The port budgets do not count from the ``clk`` pin. The sample and symbol pins are timed against a register whose
-clock arrives at the mean clock arrival of the top's registers, which lies 511.4 ps after the ``clk`` pin at SS and
-298.4 ps at FF (run r7). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
-14.1 ps (run r7). The budgets therefore assume that the front end's launch registers and the FEC's capture
+clock arrives at the mean clock arrival of the top's registers, which lies 544.0 ps after the ``clk`` pin at SS and
+320.5 ps at FF (run r8). Sign-off holds every port register within 37.0 ps of that mean, and the widest offset was
+12.9 ps (run r8). The budgets therefore assume that the front end's launch registers and the FEC's capture
 registers are clocked at the same time as the slice's port registers. You must build the hub's tree so that the
 front end's and the FEC's clocks arrive with the same latency as the slice's port registers. The 300 ps of input
 delay and the 335 ps of output delay hold only when the two arrive together. The flat timing of the whole
 die, with the bands' netlists and parasitics in place of their timing models, put the mean clock arrival of the port
-registers alone at 541.9 ps at SS and 316.5 ps at FF, with every port register within 10.2 ps and 10.7 ps of it
-(run r7). That is the arrival to balance against when you time the hub flat.
+registers alone at 577.8 ps at SS and 338.9 ps at FF, with every port register within 9.5 ps and 6.7 ps of it
+(run r8). That is the arrival to balance against when you time the hub flat.
 
 The Liberty views carry the slice's insertion delay on the clock pins (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and leave the source latency to your tree.
@@ -133,16 +133,16 @@ mesh on either layer. Below M8 the top's M7 straps reach the bands' M6 supply pi
      - Drop measured
      - Run
    * - ``scrx_band``, each copy
-     - 158.1 mW (225.9 mA)
+     - 158.7 mW (226.7 mA)
      - 1.0%
-     - 0.64% on VDD, 0.65% on VSS (sign-off)
-     - r7
+     - 0.65% on VDD, 0.65% on VSS (sign-off)
+     - r8
    * - ``scrx_top`` with its four bands
-     - 663.1 mW, 30.7 mW of it the top's own
+     - 665.7 mW, 30.9 mW of it the top's own
      - 2.0%
-     - 1.32% on VDD, 1.39% on VSS (sign-off), at the frequency loop's SRAM in the strip; the bands' load alone
-       drops at most 0.33% at their pins (drop split)
-     - r7
+     - 1.40% on VDD, 1.48% on VSS (sign-off), at the frequency loop's SRAM in the strip; the bands' load alone
+       drops at most 0.34% at their pins (drop split)
+     - r8
 
 The ``workload`` run drives every band with continuous input. The drop budget of 3% per rail is split as 2.0% in the
 top and 1.0% in each band. The top's figures take the bumps as ideal supplies, and the band's its own supply pins, so
@@ -174,7 +174,7 @@ pitch, with ``scan_en`` first at x = 215.04 um, then ``scan_in[0]``, ``scan_out[
      - ``pclk``
      - 84
 
-The lengths are those that the scan check traced and shifted on the routed layouts (runs r3 to r7). Chain 35 runs on ``pclk`` and holds
+The lengths are those that the scan check traced and shifted on the routed layouts (runs r3 to r8). Chain 35 runs on ``pclk`` and holds
 nothing else, so shift it with ``pclk`` and time its ports against ``pclk``. Every other chain and ``scan_en`` are
 timed against ``clk``. The constraints give each scan port 4 ns of input or output delay, 40% of the shift period.
 
@@ -284,11 +284,11 @@ Open items
      - Figure
      - Run
    * - DRC of both levels ran on a sample of windows.
-     - band 73 of 364 in each of eight draws, top 350 of 1,749; together they cover 87.3% of the band
-     - r7
+     - band 73 of 364 in each of three draws, top 350 of 1,749; together they cover 75.3% of the band
+     - r8
    * - Sign-off's ``rtl`` check rests part of the band on random runs.
-     - 1,840 of 58,126 compare points (no difference in 64 runs of 20,000 cycles)
-     - r7
+     - 1,843 of 58,162 compare points (no difference in 64 runs of 20,000 cycles)
+     - r8
    * - The SRAM cells in both GDS files are empty.
      - 42 macros of 2 shapes
      - h1

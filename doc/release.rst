@@ -1,6 +1,240 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of hanko-scrx is the design at commit ``d01b138``: the top ``scrx_top`` with four copies of the hardened
+partition ``scrx_band``, built for ASAP7 at 1.35 GHz on the derived SRAM release. It is **signed off**. One clean
+build gave SIGNOFF PASS at both levels in sign-off's whole runs, and every one of the project's own checks passed on
+them. The layouts, the hand-off views and every figure below come from that build (run r8).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The filter bank's prototype is a least-squares design that weights the neighbouring subcarriers 12 dB above the
+  wanted one. Of an adjacent subcarrier's power, -42.6 dB reaches the channel (root-raised-cosine pulses of
+  roll-off 0.15), against -18.6 dB with the earlier sinc cut off at 50 MHz, so a band with every subcarrier on,
+  each anywhere in the lane's range of -6 dB to +3 dB, decides every 16QAM symbol right. The input must then stay at
+  least 11.2 dB below full scale (RMS), or its clips can turn a weak subcarrier's decision (see the specification,
+  section Polyphase filter bank). The taps are 10 bits wide, and the outer multipliers grew.
+- The RTL is frozen at ``a9d6240``, which changes only the filter bank's coefficient package. Both levels were
+  synthesized and laid out again: the band is 251.856 by 135.0 um (1.296 um wider) and the top 525.312 by
+  328.32 um.
+- Both benches check every decision of their loaded runs against the symbols sent: the band's new run
+  ``neighbours`` and the top's ``offset_one``, which now carries a fully loaded slice. Sign-off records the figures
+  ``bench_wrong_decisions`` and ``bench_decisions_checked``.
+- The interface and integration documents give the order of every access against the reports, the ``presetn``
+  hold edge by edge, when the APB slave sees the ready level, any ``pclk`` rate up to 100 MHz, the first sample
+  after ``rst_n``, the frequency loop's settling and how to map an unused subcarrier.
+
+What was built and run
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``b08b8a0`` with an empty build folder ran ``make signoff``: release, vectors, synthesis and both
+layouts in 12 minutes, the band's whole run (97 minutes on 3 cores, beside a CI dry run), the top's (76 minutes on
+8, beside two further DRC draws of the band), and the own checks. Before the top's run the clone moved to
+``4a950be``, which rewrites the top's bump feed points for the wider die, and make found nothing to rebuild. The
+whole runs wrote ``runs/signoff.csv``. The clone then moved to ``d01b138``, which commits that file, and the top's
+run under the release bars (``signoff run signoff/scrx_top.toml --release``) compared its figures with it. The
+band's run under the release bars was not run for this release. ``make handoff check-handoff`` wrote and checked the
+hand-off views. The final DEF of the band has the digest ``47e2b5de...`` and that of the top ``ba2a1f09...``.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run (``make signoff``)
+     - Release run
+   * - ``scrx_band``
+     - SIGNOFF PASS, 29 passed
+     - not run
+   * - ``scrx_top``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed (``record`` 19 of 19)
+
+The verdict lines of the whole runs::
+
+    SIGNOFF PASS scrx_band: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS scrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks passed on the whole runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - withdrawn shape
+     - absent from the release, both netlists, both DEFs and both GDS files
+   * - chip targets
+     - 10 of 10: top 525.312 x 328.32 um (1.600:1), channels 10.8 um, 42 SRAMs, SLVT 9.3% of the chip's cells
+   * - supply bumps
+     - 360 bumps on the routed mesh
+   * - four-state reset
+     - 7 of 7 at the band, 14 of 14 at the top
+   * - scan shift
+     - 19 of 19 at the band, 84 of 84 at the top through all four bands
+   * - drop split
+     - 1.733% on VDD and 1.773% on VSS against 2.0% (own load 1.392% and 1.476%, bands' load 0.341% and 0.297%)
+   * - flat timing
+     - 68 of 68: setup +9.7 ps at SS, hold +20.4 ps at SS and +1.8 ps at FF; port registers within 9.5 ps of
+       577.8 ps at SS and within 6.7 ps of 338.9 ps at FF (limit 37.0 ps)
+
+``make signoff`` took 4 hours 16 minutes and exited 0.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scrx_band``
+     - ``scrx_top``
+   * - setup slack, func SS (740.7 ps)
+     - +13.2 ps
+     - +3.0 ps, on the band's timing views
+   * - hold slack, worst corner (FF)
+     - +9.5 ps
+     - +1.8 ps
+   * - shift mode, setup at SS and hold at FF
+     - +4,565.8 ps and +9.5 ps
+     - +5,046.9 ps and +1.8 ps
+   * - mean clock arrival at the port registers, SS and FF
+     - 305.9 ps and 176.0 ps
+     - 544.0 ps and 320.5 ps (``clk``); 98.9 ps and 52.1 ps (``pclk``)
+   * - port-register skew, clock skew
+     - 6.4 ps, 19.6 ps
+     - 12.9 ps, 18.2 ps
+   * - static drop (worst of VDD and VSS)
+     - 0.65% (limit 1.0%)
+     - 1.48% (limit 2.0%)
+   * - power on the ``workload`` run, TT
+     - 158.7 mW
+     - 665.7 mW, each band at 158.7 mW
+   * - die and utilization
+     - 251.856 x 135.0 um, 34,001 um2 (goal 34,100), 62.5%
+     - 525.312 x 328.32 um, 172,470 um2 (goal 173,500)
+   * - cells
+     - 109,417 synthesized, 108,878 logic cells, 117,649 placed, 19,020 registers
+     - 11,259 synthesized, 11,249 logic cells, 17,285 placed, 3,149 registers; 446,761 logic cells in all levels
+   * - throughput on the ``workload`` run
+     - 16 symbols per 20 cycles
+     - 16 symbols per 20 cycles at every band
+   * - decisions checked against the symbols sent
+     - 0 wrong of 8,192 (``neighbours``)
+     - 0 wrong of 16,384 (``offset_one``)
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 99.4% and 99.1%
+   * - mutants caught, all and control
+     - 28 of 30 and 20 of 20
+     - 30 of 30 and 19 of 20; 17 of 20 by the design's own bench alone (bars 85% and 70%)
+   * - ``rtl`` check
+     - 7 of 7 items; every register paired, 1,843 of 58,162 points on random runs
+     - 7 of 7 items; 6 of 10,335 points on random runs
+   * - DRC beyond the stock rules, router violations
+     - 0 on 73 of 364 windows, 0 (75.3% of the band over three draws and the top's)
+     - 0 on 350 of 1,749 windows, 0
+   * - LVS
+     - pass (7 of 7 items)
+     - pass (7 of 7 items)
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` wrote 34 files of 788 MB from the release build to ``build/handoff/``, and ``make check-handoff``
+passed 110 of 110 items. Its bad copy, which lacks a pin, a manifest row and the band's ``shift`` model at FF and
+whose top ``shift`` model at SS has lost its scan arcs, failed 9 of 106 items as it must. The manifest that the rule
+writes, ``build/handoff/manifest.tsv``, read as follows (sizes in bytes, digests in sha256):
+
+.. code-block:: text
+
+    file  bytes  sha256
+    pin_order/band_spine.txt  884  b7082b9b68236fd7cc515d5197b3857cfeb4c1d418e7295fa7b2a6ddc072db7a
+    pin_order/top_south.txt  3816  45bbc81bda32c8321ef33a4f3f3e5926fa7f93635b942623fa5d94bd14e8c93b
+    release/check_withdrawn.py  4233  2a597b205ba758e303457e1991df152654f05cd93708e7eeb6c160768d12537f
+    release/derive_release.py  7053  fbea03bf355391ea52f0c2d4c0f3ac7b9cc6d85a61b18fd3f720cf60067c075c
+    release/sram_shapes.tsv  907  187fb82d690295b2f6ea74ed178b92b1ce48eef952425761849bee8ca22624c6
+    release/withdrawn.txt  346  a773be63fd6f75e626b39dad3e6a469269447e24ce839fc03d15214c56f1f6fc
+    scrx_band/scrx_band.gds  137187684  5d7be1dbc3f3755a10ad6577c77d0a051444715dea28cde8a67318e9afde5f26
+    scrx_band/scrx_band.lef  144326  e83885f35426c7e8a318d18a3f45fdc5d12d739f8f71c102454bc6a01d71992a
+    scrx_band/scrx_band.v  14862881  4cbfd482399390a53dd8bffaedb6e21505e2a73628cae63425502c1c38bc06c7
+    scrx_band/scrx_band_FF.lib  495946  51726a9e3647fe1686a3597fd40145caf946dd9b502f4dfb4d362e06432a63a6
+    scrx_band/scrx_band_FF.spef  123471524  2ba21d1c29fe35269384ae8e2918cf376c72f842471a5703888ec2686e6642ac
+    scrx_band/scrx_band_SS.lib  474270  6c8a5dc1d6ecb473ff2ebce0d51c322134509b005317a1f39409c1d1473c1565
+    scrx_band/scrx_band_SS.spef  123471524  2ba21d1c29fe35269384ae8e2918cf376c72f842471a5703888ec2686e6642ac
+    scrx_band/scrx_band_TT.lib  496492  9c1eb3b3eaf63165380369896a3fbbc52f364e0539cfb9c03f678e52f5936203
+    scrx_band/scrx_band_TT.spef  123471524  2ba21d1c29fe35269384ae8e2918cf376c72f842471a5703888ec2686e6642ac
+    scrx_band/scrx_band_func.sdc  85643  188942fa0a376835f607b3a9a8e58e599b188af1f9bf57ca0df5c6b8cb2b001b
+    scrx_band/scrx_band_shift.sdc  85005  064774cf7f52807efce572312d8787f5c7e3c936ae28df0eefe9e3f276f74e31
+    scrx_band/scrx_band_shift_FF.lib  498460  4d9c7e5195373f92f9a1d3a7f8e3202f45450e9fd79a5a87f13e980febc318d2
+    scrx_band/scrx_band_shift_SS.lib  476948  8fe25173b74da704421b6f6acea68f810e8a05aa26d59d753ad794a373901e5a
+    scrx_band/scrx_band_shift_TT.lib  499105  e89915d8aad23daf174097295b525f29ab2e2fd3342d5936b23d7793e0ea5423
+    scrx_top/scrx_top.gds  172720658  d01e7b040bd963de28ff9f5692c84e38ced8027e4f1f77c2cf20dab71ef11b58
+    scrx_top/scrx_top.lef  95366  ac49c3e00965b64cdbd822052be177a6554f1ce32f3b4d64a9ef7778f23bc292
+    scrx_top/scrx_top.v  1963833  13a30bb165020058c3cb0c937140820e298e372c9006f1c34c45e8f4704ee351
+    scrx_top/scrx_top_FF.lib  1053951  2bee783ecd9a49d77003d1abdccba8c47ffcd413fa51e4ef24974431584f05fd
+    scrx_top/scrx_top_FF.spef  26697948  3ba262317e1c382072540180898879c8ad166e5595d97770e5351cba271c0f33
+    scrx_top/scrx_top_SS.lib  1031026  e8ae26c30da734cca0475ef68d55f29491705619a3b264f457370e3b9b70984c
+    scrx_top/scrx_top_SS.spef  26697948  3ba262317e1c382072540180898879c8ad166e5595d97770e5351cba271c0f33
+    scrx_top/scrx_top_TT.lib  1047995  89a42f09a2d94d4e6b9eff89a01dc11415b1c2e433eeadba221991199c1b8737
+    scrx_top/scrx_top_TT.spef  26697948  3ba262317e1c382072540180898879c8ad166e5595d97770e5351cba271c0f33
+    scrx_top/scrx_top_func.sdc  190876  3aec119cb1849f4366f2779acebd1df8244a7918a1c8f19ea498ce22067e8933
+    scrx_top/scrx_top_shift.sdc  188053  f9635eb9f69d538730684f3a257463793b8d213304e6d2bb3220d833e6644470
+    scrx_top/scrx_top_shift_FF.lib  1139838  19a03c66996bb51f3bf78af5c3c2b7be2a39f70bd01c757a2709087f742b5f37
+    scrx_top/scrx_top_shift_SS.lib  1121928  52d1b06e0e3759ea05fef7fb59fd6b4f41747b88f0f16dbb9cd0a8ff1d01779c
+    scrx_top/scrx_top_shift_TT.lib  1136175  28ecc549002c04734786884ac442230a421ab7e4db73d11953dcd1fd840dc073
+
+The three SPEF files of each level are one extraction under each corner's name. What each file holds, and how to
+rebuild it, is in :doc:`integration` (Views).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - the band's run under the release bars
+     - not run
+     - the build's time went to the whole runs; the band has no extra bench, so its mutant count is the same at a
+       release, and its other figures are those of the whole run
+   * - DRC on a sample of windows
+     - band 73 of 364 windows and top 350 of 1,749 in each run; 75.3% of the band's area has been in a checked
+       window over three draws and the top's
+     - sign-off checks a fifth of the windows of a large die
+   * - ``rtl`` points on random runs
+     - 1,843 of 58,162 compare points of the band
+     - restructured multipliers leave their next states undecided; no difference in 64 runs of 20,000 cycles
+   * - decisions of a weak subcarrier near input clipping
+     - up to 3 of 8,192 wrong with the input 10.6 dB below full scale
+     - 8-bit input; the specification asks for 11.2 dB
+   * - SRAM cells empty in both GDS files
+     - 42 macros of 2 shapes
+     - the release has no layout of either shape; merge the SRAM layouts under the same cell names before tape-out
+   * - one extraction in the three SPEF files of each level
+     - SS, TT and FF files equal
+     - the kit's extraction rules hold one process corner
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of ``d01b138`` with an empty ``build/``::
+
+    make signoff
+    make signoff-release
+    make handoff check-handoff
+
+``make signoff`` builds both levels and records the whole runs' figures in ``runs/signoff.csv``, which the release
+runs then compare with. The derived SRAM release is that of release 1.0 (below).
+
 Release 1.1
 -----------
 

@@ -27,13 +27,13 @@ Levels
      - ``scrx_band``
      - ``u_band0`` to ``u_band3``
      - 74,000 at ``LANES = 2``
-     - about 110,000 (108,454 synthesized in run r7)
+     - about 110,000 (109,427 synthesized in run r8)
      - 4 ``fakeregfile_128x64`` (corner turn), 6 ``fakeram7_128x64`` (context store, 3 a lane)
    * - top
      - ``scrx_top``
      - 1
      - 28,000 of its own
-     - about 11,300 (11,265 synthesized in run r7)
+     - about 11,300 (11,265 synthesized in run r8)
      - 2 ``fakeregfile_128x64`` (loop state, error power)
 
 The requirements estimate about 324,000 cells and 42 SRAM macros for the whole slice. The corrected sizes give

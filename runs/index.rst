@@ -230,6 +230,26 @@ explains its cause and fix.
      - 0 router, 0 beyond the stock rules
      - 522.72 x 328.32 um die
      - :doc:`r7_register_names`
+   * - r8
+     - band
+     - third RTL freeze (least-squares prototype); ``make signoff`` from a clean clone: SIGNOFF PASS
+     - +13.2 sign-off
+     - 0
+     - +9.5 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 251.856 x 135.0 um die, 62.5% routed
+     - :doc:`r8_neighbour_rejection`
+   * - r8
+     - top
+     - ``make signoff`` from a clean clone and the top's run under the release bars: SIGNOFF PASS
+     - +3.0 sign-off
+     - 0
+     - +1.8 sign-off
+     - 0
+     - 0 router, 0 beyond the stock rules
+     - 525.312 x 328.32 um die
+     - :doc:`r8_neighbour_rejection`
 
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
@@ -248,4 +268,5 @@ are recorded in :doc:`h1_handoff`.
    r5_clean_build
    r6_release
    r7_register_names
+   r8_neighbour_rejection
    h1_handoff
