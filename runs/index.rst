@@ -254,6 +254,9 @@ explains its cause and fix.
 Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``signoff run --record`` writes and
 its ``record`` check compares against.
 
+The reference model's study of the decisions against the input level, which sets the filter bank's input limit, is
+recorded in :doc:`m1_input_limit`.
+
 The hand-off views written from the r3 layouts, with the time that ``make handoff`` took and what its check found,
 are recorded in :doc:`h1_handoff`.
 
@@ -269,4 +272,5 @@ are recorded in :doc:`h1_handoff`.
    r6_release
    r7_register_names
    r8_neighbour_rejection
+   m1_input_limit
    h1_handoff
