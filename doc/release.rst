@@ -15,9 +15,9 @@ Changes from release 1.1
 - The filter bank's prototype is a least-squares design that weights the neighbouring subcarriers 12 dB above the
   wanted one. Of an adjacent subcarrier's power, -42.6 dB reaches the channel (root-raised-cosine pulses of
   roll-off 0.15), against -18.6 dB with the earlier sinc cut off at 50 MHz, so a band with every subcarrier on,
-  each anywhere in the lane's range of -6 dB to +3 dB, decides every 16QAM symbol right. The input must then stay at
-  least 11.2 dB below full scale (RMS), or its clips can turn a weak subcarrier's decision (see the specification,
-  section Polyphase filter bank). The taps are 10 bits wide, and the outer multipliers grew.
+  each anywhere in the lane's range of -6 dB to +3 dB, decides every 16QAM symbol right once its taps have settled.
+  The input must keep to the specification's input limit (Polyphase filter bank, Neighbouring subcarriers), or its
+  clips can turn a weak subcarrier's decision. The taps are 10 bits wide, and the outer multipliers grew.
 - The RTL is frozen at ``a9d6240``, which changes only the filter bank's coefficient package. Both levels were
   synthesized and laid out again: the band is 251.856 by 135.0 um (1.296 um wider) and the top 525.312 by
   328.32 um.
@@ -215,7 +215,7 @@ Open items
      - restructured multipliers leave their next states undecided; no difference in 64 runs of 20,000 cycles
    * - decisions of a weak subcarrier near input clipping
      - up to 3 of 8,192 wrong with the input 10.6 dB below full scale
-     - 8-bit input; the specification asks for 11.2 dB
+     - 8-bit input; see the specification's input limit
    * - SRAM cells empty in both GDS files
      - 42 macros of 2 shapes
      - the release has no layout of either shape; merge the SRAM layouts under the same cell names before tape-out

@@ -344,7 +344,7 @@ Top runs
      - six remotes with laser offsets of 150, -90, 60, -220, 40 and 100 kHz, one subcarrier each, at the loop's
        reset gains, on a fully loaded slice: every subcarrier of the four bands carries 16QAM at a level from -6 to
        +3 dB, with weak subcarriers between strong ones (bands 0 and 1 at the levels of ``neighbours``, one of them
-       shifted by a subcarrier), on the clean input of ``neighbours``, with every band's RMS at least 11.2 dB below
+       shifted by a subcarrier), on the clean input of ``neighbours``, with every band's RMS 11.2 to 11.5 dB below
        full scale. The increment of the -220 kHz remote must end within 10% of the offset, and the 16,384
        decisions of rounds 100 to 115 are checked against the symbols sent.
      - R1
@@ -674,9 +674,8 @@ Decisions are checked against the symbols sent only in ``neighbours`` and ``offs
 after the subcarriers have locked, so no run checks the decisions while a subcarrier acquires. With other seeds the
 -6 dB subcarriers of ``neighbours`` took up to 44 rounds to lock at the reset configuration.
 
-The 8-bit input limits the decisions as well as the filter bank (see the filter bank's Neighbouring subcarriers).
-A clip of about 17 LSB or more beyond full scale beside a symbol can turn a decision of a -6 dB subcarrier whatever
-the filter bank does. With the subcarriers alternating between -6 dB and +3 dB (RMS 10.6 dB below full scale), the
-model made 0 to 3 of the 8,192 decisions of a ``neighbours`` window wrong with five seeds (21, 41, 42, 46 and 47).
-With the levels of ``neighbours`` (11.5 dB) and two other patterns at 11.2 and 11.9 dB, it made none wrong with any
-of the five seeds. The benches check decisions only on inputs at least 11.2 dB below full scale.
+Both loaded runs drive their bands 11.2 to 11.5 dB below full scale, short of the filter bank's input limit (see
+its Neighbouring subcarriers), and both check rounds in which the taps are still settling. Their clean windows
+therefore rest on their seeds as well as on the design. At the levels of ``neighbours`` and other seeds, the
+reference model made 8 of 4.0 million decisions of the -6 dB subcarriers wrong from round 64 on, 5 of them at a clip
+(run m1).

@@ -151,18 +151,20 @@ Neighbouring subcarriers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The band supports any level of each subcarrier within the lane's operating range (-6 dB to +3 dB of ``L``, see the
-equalizer lane), so neighbours may differ by 9 dB. At that difference two neighbours leave 42.6 - 9 - 3 = 30.6 dB
-below the wanted subcarrier's power in its channel (root-raised-cosine pulses of roll-off 0.15). The band testbench
-run ``neighbours`` puts every subcarrier at -6 dB or +3 dB, four of the weak ones between two strong neighbours, and
-checks every decision against the symbols sent.
+equalizer lane), as long as the input keeps to the limit below, so neighbours may differ by 9 dB. At that difference
+two neighbours leave 42.6 - 9 - 3 = 30.6 dB below the wanted subcarrier's power in its channel (root-raised-cosine
+pulses of roll-off 0.15). The band testbench run ``neighbours`` puts every subcarrier at -6 dB or +3 dB, four of the
+weak ones between two strong neighbours, and checks every decision against the symbols sent.
 
-The 8-bit input limits the total level. The sum of 16 subcarriers is close to Gaussian, so the input clips now and
-then, and a clip of about 17 LSB or more beyond full scale beside a symbol can turn a decision of a subcarrier at
--6 dB whatever the filter bank does. With the subcarriers alternating between -6 dB and +3 dB (RMS 10.6 dB below
-full scale), the reference model made up to 3 of 8,192 decisions wrong in five runs, and with inputs 11.2 to 11.9 dB
-below full scale it made none wrong in fifteen (see the verification plan). Keep the input's RMS at least 11.2 dB
-below full scale (35 LSB a component) when subcarriers at -6 dB sit among ones at +3 dB. Sixteen subcarriers at 0 dB
-put it 11.1 dB below full scale.
+Keep the input's RMS at least 13 dB below full scale (28 LSB a component), whatever the subcarriers' levels. The sum
+of 16 subcarriers is close to Gaussian, so the 8-bit input clips now and then, and a clip of about 11 LSB or more
+beyond full scale within the prototype's span of a symbol can turn a decision of a subcarrier at -6 dB, whatever the
+filter bank does. Stronger subcarriers need larger clips, so the limit is set by the weakest level in the range.
+Sixteen subcarriers at 0 dB put the input 11.1 dB below full scale, outside this limit, so a band whose subcarriers
+all share one level must keep it at -1.9 dB or below.
+
+The limit covers the decisions once the taps have settled, from about 200 rounds after reset. Before that, a
+subcarrier at -6 dB among stronger ones can make a rare wrong decision without any clip.
 
 The script ``model/scrx_model/pfb_design.py`` designs the filter, prints these figures and the worst magnitudes below,
 and writes the package ``band_pfb_coefficients_pkg``. The package holds the taps as a table indexed by multiplier and
