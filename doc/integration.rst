@@ -91,7 +91,8 @@ The sample and symbol pins are on the south edge on M5 in the spine's bit-interl
 with 300 ps of input delay and drives symbols with 335 ps of output delay, both counted from the mean clock arrival
 above. There is no back-pressure in either direction: samples are taken in every cycle in which their valid is 1,
 and the FEC must accept a symbol in every cycle in which its valid is 1. Each band yields 16 symbols per 20 cycles at
-full input rate.
+full input rate. Set the front end's gain so that each band's input keeps to the input limit of the specification
+(Polyphase filter bank, Neighbouring subcarriers).
 
 A band needs 160 valid samples to fill a half of its corner turn, and the filter bank's history takes the first 120
 samples after a reset. The first symbols therefore leave a few hundred cycles after traffic starts.
