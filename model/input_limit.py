@@ -51,8 +51,15 @@ SPREAD = {8: range(0, 16, 2), 9: (0, 2, 4, 6, 8, 10, 12, 14, 15), 10: (1, 3, 5, 
 # Weak subcarriers among strong ones at a common level, named with that level, such as quarter-0.5
 FAMILIES = {"equal": (), "one": (4,), "quarter": (1, 5, 9, 13), "third": (1, 4, 7, 10, 13), "half": range(0, 16, 2)}
 
+# Mixes of fixed levels, None for a subcarrier that is off: three at +3 dB two apart among weak ones, and weak ones
+# with no neighbour on
+FIXED = {"strong3": [3.0 if subcarrier in (3, 5, 7) else WEAK_LEVEL for subcarrier in range(16)],
+         "alternate": [None if subcarrier % 2 else WEAK_LEVEL for subcarrier in range(16)]}
+
 
 def mix_levels(name):
+    if name in FIXED:
+        return list(FIXED[name])
     if name.startswith("weak") and name[4:].isdigit() and int(name[4:]) in SPREAD:
         places, level = SPREAD[int(name[4:])], 3.0
     else:
@@ -72,8 +79,10 @@ def band_input(seed, levels, samples):
     total = np.zeros((2, samples), dtype=complex)
     sent = []
     for subcarrier in range(stimulus.SUBCARRIERS):
+        # A subcarrier that is off still draws its symbols, so that the others send the same ones in every mix
         waveform, symbols = stimulus.subcarrier_signal(rng, samples, subcarrier, 0.0, SIGNAL, pulse)
-        total += waveform * 10 ** (levels[subcarrier] / 20)
+        if levels[subcarrier] is not None:
+            total += waveform * 10 ** (levels[subcarrier] / 20)
         sent.append(symbols)
     scaled = total * SIGNAL["unit_lsb"]
     parts = np.array([scaled[0].real, scaled[0].imag, scaled[1].real, scaled[1].imag])
@@ -122,13 +131,13 @@ def wrong_decisions(soft, sent):
     return min((np.flatnonzero(decided != sent * 1j ** turn) for turn in range(4)), key=lambda wrong: wrong.size)
 
 
-def check_alignment(outputs, sent, first, count, name):
+def check_alignment(outputs, sent, first, count, name, on):
     wrong = {}
     for shift in (-1, 0, 1):
         wrong[shift] = sum(wrong_decisions(soft_parts(outputs[subcarrier][first + shift:first + shift + count])[0:2],
                                            sent[subcarrier][0][SENT_OFFSET + first:SENT_OFFSET + first + count]).size
-                           for subcarrier in range(stimulus.SUBCARRIERS))
-    checked = count * stimulus.SUBCARRIERS
+                           for subcarrier in on)
+    checked = count * len(on)
     if wrong[0] > checked // 4 or min(wrong[-1], wrong[1]) < checked // 2:
         raise RuntimeError("{}: the outputs do not line up with the sent symbols (wrong decisions {} unshifted, {} and "
                            "{} shifted by -1 and +1 of {})".format(name, wrong[0], wrong[-1], wrong[1], checked))
@@ -142,11 +151,12 @@ def study_run(job):
     result = {"mix": mix, "seed": seed, "rms": rms, "clipped": float(np.mean(excess > 0.5)), "wrong": [],
               "decisions": {}}
 
-    # Hold each window's decisions against the sent symbols
+    # Hold each window's decisions of the subcarriers that are on against the sent symbols
+    on = [subcarrier for subcarrier in range(stimulus.SUBCARRIERS) if levels[subcarrier] is not None]
     count = WINDOW_ROUNDS * SYMBOLS_PER_ROUND
     for start_round in range(LOCK_ROUNDS, rounds - WINDOW_ROUNDS + 1, WINDOW_ROUNDS):
         first = start_round * SYMBOLS_PER_ROUND
-        for subcarrier in range(stimulus.SUBCARRIERS):
+        for subcarrier in on:
             soft = soft_parts(outputs[subcarrier][first:first + count])
             if soft.shape[1] != count:
                 raise RuntimeError("{} seed {}: subcarrier {} gives {} outputs".format(
@@ -163,7 +173,7 @@ def study_run(job):
 
         # Check the alignment on the first window: outputs shifted by a symbol must fare far worse
         if start_round == LOCK_ROUNDS:
-            check_alignment(outputs, sent, first, count, "{} seed {}".format(mix, seed))
+            check_alignment(outputs, sent, first, count, "{} seed {}".format(mix, seed), on)
     return result
 
 
@@ -188,8 +198,8 @@ def report(result):
 
 def main():
     parser = argparse.ArgumentParser(description="Count the wrong decisions of a loaded band over mixes of levels")
-    parser.add_argument("mixes", nargs="+", help="weak8 to weak13, or a family ({}) with the strong level in dB, "
-                        "such as quarter-0.5".format(", ".join(FAMILIES)))
+    parser.add_argument("mixes", nargs="+", help="weak8 to weak13, {}, or a family ({}) with the strong level in dB, "
+                        "such as quarter-0.5".format(", ".join(FIXED), ", ".join(FAMILIES)))
     parser.add_argument("--seeds", default="1-4", help="seeds, such as 1-20,31")
     parser.add_argument("--rounds", type=int, default=1024)
     parser.add_argument("--jobs", type=int, default=4)

@@ -255,7 +255,8 @@ Sign-off's own figures of each whole run are in ``runs/signoff.csv``, which ``si
 its ``record`` check compares against.
 
 The reference model's study of the decisions against the input level, which sets the filter bank's input limit, is
-recorded in :doc:`m1_input_limit`.
+recorded in :doc:`m1_input_limit`. Its study of the wrong decisions of a -6 dB subcarrier within that limit, which
+sets the figures of the equalizer lane's operating range, is recorded in :doc:`m2_error_floor`.
 
 The hand-off views written from the r3 layouts, with the time that ``make handoff`` took and what its check found,
 are recorded in :doc:`h1_handoff`.
@@ -273,4 +274,5 @@ are recorded in :doc:`h1_handoff`.
    r7_register_names
    r8_neighbour_rejection
    m1_input_limit
+   m2_error_floor
    h1_handoff
