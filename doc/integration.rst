@@ -95,7 +95,9 @@ full input rate. Set the front end's gain so that each band's input keeps to the
 (Polyphase filter bank, Neighbouring subcarriers).
 
 A band needs 160 valid samples to fill a half of its corner turn, and the filter bank's history takes the first 120
-samples after a reset. The first symbols therefore leave a few hundred cycles after traffic starts.
+samples after a reset. The first symbols therefore leave a few hundred cycles after traffic starts. At the reset
+configuration a subcarrier at -6 dB makes rare wrong decisions, most of them before round 192, at the rates of
+the specification (Equalizer lane, Operating range), so the FEC gets its soft values with that error floor.
 
 Software
 --------

@@ -14,10 +14,11 @@ Changes from release 1.1
 
 - The filter bank's prototype is a least-squares design that weights the neighbouring subcarriers 12 dB above the
   wanted one. Of an adjacent subcarrier's power, -42.6 dB reaches the channel (root-raised-cosine pulses of
-  roll-off 0.15), against -18.6 dB with the earlier sinc cut off at 50 MHz, so a band with every subcarrier on,
-  each anywhere in the lane's range of -6 dB to +3 dB, decides every 16QAM symbol right once its taps have settled.
-  The input must keep to the specification's input limit (Polyphase filter bank, Neighbouring subcarriers), or its
-  clips can turn a weak subcarrier's decision. The taps are 10 bits wide, and the outer multipliers grew.
+  roll-off 0.15), against -18.6 dB with the earlier sinc cut off at 50 MHz, so a band may have every subcarrier on,
+  each anywhere in the lane's range of -6 dB to +3 dB. The input must keep to the specification's input limit
+  (Polyphase filter bank, Neighbouring subcarriers), or its clips can turn a weak subcarrier's decision. Within it,
+  a subcarrier at -6 dB keeps the rare wrong decisions that the specification gives for its level (Equalizer lane,
+  Operating range). The taps are 10 bits wide, and the outer multipliers grew.
 - The RTL is frozen at ``a9d6240``, which changes only the filter bank's coefficient package. Both levels were
   synthesized and laid out again: the band is 251.856 by 135.0 um (1.296 um wider) and the top 525.312 by
   328.32 um.
@@ -216,6 +217,10 @@ Open items
    * - decisions of a weak subcarrier near input clipping
      - up to 3 of 8,192 wrong with the input 10.6 dB below full scale
      - 8-bit input; see the specification's input limit
+   * - decisions of a subcarrier at -6 dB within the input limit
+     - rare wrong ones, with or without neighbours, at the rates of the specification (Equalizer lane, Operating
+       range)
+     - the lane's error floor at the reset configuration; the requirements set no decision error rate
    * - SRAM cells empty in both GDS files
      - 42 macros of 2 shapes
      - the release has no layout of either shape; merge the SRAM layouts under the same cell names before tape-out

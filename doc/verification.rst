@@ -678,4 +678,5 @@ Both loaded runs drive their bands 11.2 to 11.5 dB below full scale, short of th
 its Neighbouring subcarriers), and both check rounds in which the taps are still settling. Their clean windows
 therefore rest on their seeds as well as on the design. At the levels of ``neighbours`` and other seeds, the
 reference model made 8 of 4.0 million decisions of the -6 dB subcarriers wrong from round 64 on, 5 of them at a clip
-(run m1).
+(run m1), and within the limit a -6 dB subcarrier keeps the rare wrong decisions that the specification gives for
+its level (Equalizer lane, Operating range).

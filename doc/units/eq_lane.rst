@@ -305,8 +305,8 @@ ring, 1.25 on the middle ring and 1.125 on the outer ring, which needs shifts on
 Decision threshold
 ------------------
 
-The threshold follows the level at the rotator output, so that the decisions are right before the tap update has
-brought the level to ``L``. The lane sums ``|z_I|' + |z_Q|'`` over the 16 outputs of the burst into ``A`` (20 bits,
+The threshold follows the level at the rotator output, so that the decisions follow the level before the tap update
+has brought it to ``L``. The lane sums ``|z_I|' + |z_Q|'`` over the 16 outputs of the burst into ``A`` (20 bits,
 unsigned). The mean magnitude of a 16QAM part is ``2 L``, which is the outer threshold, so the burst's estimate of
 ``t`` is ``A >> 7``. The context that leaves holds
 
@@ -451,11 +451,19 @@ Operating range
 ---------------
 
 The lane acquires with the level at the filter input from -6 dB to +3 dB of ``L = 256`` at unit taps. The decision
-threshold follows the level within a few tens of bursts, so the decisions are right from the start, and the tap update
-then brings the output level to ``L`` with its own time constant, a few hundred bursts at the reset step. Until then
-``rpt_power`` stays above its settled value. The threshold alone spans -12 dB to +6 dB (128 to 1020), and the taps can
-scale the signal by up to 4. The phase detector works within a quarter turn of the correct phase, and the loop locks
-with the quarter-turn ambiguity of 16QAM.
+threshold follows the level within a few tens of bursts, and the tap update then brings the output level to ``L`` with
+its own time constant, a few hundred bursts at the reset step. Until then ``rpt_power`` stays above its settled value.
+The threshold alone spans -12 dB to +6 dB (128 to 1020), and the taps can scale the signal by up to 4. The phase
+detector works within a quarter turn of the correct phase, and the loop locks with the quarter-turn ambiguity of 16QAM.
+
+At the reset configuration a subcarrier at -6 dB is not free of wrong decisions, even on a clean input within the
+filter bank's input limit (Polyphase filter bank, Neighbouring subcarriers), and with or without neighbours. Judged
+by the benches' rule (verification plan, Decisions), about one in a million of its decisions is wrong in its bursts
+64 to 191 after reset (43 of 43.0 million in run m2, and about three in a million on subcarrier 6 alone), about
+one in four million in bursts 192 to 223 (3 of 10.8 million), and none of 96.8 million from burst 224 on, which bounds that rate but does not prove it zero. Each
+subcarrier has one burst a round, so these are also the band's rounds. Bursts before 64, while a subcarrier may still
+be locking, were not judged. The subcarriers at +3 dB of the same runs made no wrong decision (0 of 21.5 million). The
+requirements set no decision error rate, and the lane's output is soft values for the FEC.
 
 Size and timing
 ---------------

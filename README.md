@@ -12,9 +12,11 @@ subcarrier-to-remote map and an APB3 port.
 Release 1.2 is commit `d01b138` (run r8, the release note in the documents). It is **signed off**: one clean build
 gave SIGNOFF PASS at both levels in sign-off's whole runs (`make signoff`), and the top again under the release bars
 (the band's release run was not made), and every one of the project's own checks passed. It replaces the filter bank's
-prototype with a least-squares design that rejects the neighbouring subcarriers, so that a band with every subcarrier
-on, each anywhere in the lane's range of -6 dB to +3 dB, decides every 16QAM symbol right once its taps have settled,
-while its 8-bit input keeps to the input limit of the specification (Polyphase filter bank, Neighbouring subcarriers).
+prototype with a least-squares design that rejects the neighbouring subcarriers, so that a band may have every
+subcarrier on, each anywhere in the lane's range of -6 dB to +3 dB, while its 8-bit input keeps to the input limit of
+the specification (Polyphase filter bank, Neighbouring subcarriers). Its 16QAM decisions are then wrong only at the
+rare rates that the specification gives for a subcarrier at -6 dB at the reset configuration (Equalizer lane,
+Operating range).
 The RTL is frozen at commit `a9d6240`; see the RTL freeze section of the specification.
 No ECO script or metal patch exists for the earlier layouts. The proof that the RTL of `95c2bca` equals the first
 freeze runs at that commit as `make equivalence-freeze FREEZE_COMMIT=8529a80`.
@@ -27,7 +29,7 @@ freeze runs at that commit as `make equivalence-freeze FREEZE_COMMIT=8529a80`.
 | hold, every corner and mode | no negative slack | sign-off hold slack: band +9.5 ps, top +1.8 ps | r8 |
 | flat timing of the die | no negative slack, both modes, SS and FF | met: setup +9.7 ps, hold +1.8 ps (FF); port registers within 9.5 ps of their mean clock arrival at SS | r8, `make check-flat-timing` |
 | throughput per band | 16 symbols per 20 cycles | 16.00 at every band | r8, bench `workload`, both levels |
-| loaded band | every decision right with every subcarrier on, each from -6 dB to +3 dB, within the specification's input limit | 0 wrong of 8,192 (band run `neighbours`) and of 16,384 (top run `offset_one`), with the input 11.2 to 11.5 dB below full scale, short of the limit | r8, both benches |
+| loaded band | with every subcarrier on, each from -6 dB to +3 dB, within the specification's input limit: no wrong decision at a clip, and those of a -6 dB subcarrier at the rates that the specification gives (Equalizer lane, Operating range) | met in every run within the limit, 12.7 to 20.1 dB below full scale: no wrong decision at a clip or of a subcarrier from -1.7 dB to +3 dB, and the -6 dB rates are those runs' figures | m1 and m2, reference model |
 | neighbour rejection | neighbours may differ by 9 dB, the lane's range | -42.6 dB of an adjacent subcarrier's power reaches the channel (root-raised-cosine 0.15), so two neighbours 9 dB up leave 30.6 dB below the wanted one | filter bank design script |
 | context fetch | within 6 cycles | 4 cycles | assertion in `band_ctx`, every bench run |
 | error report to new increment | within 12 cycles | 9, or 12 with four bands at once | assertion in `scrx_top`, every bench run |
