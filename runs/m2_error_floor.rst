@@ -20,10 +20,11 @@ and the best quarter turn of each polarization. Two mixes of fixed levels were a
 - ``alternate``: the even subcarriers at -6 dB and the odd ones off, 20.1 dB below full scale, so no subcarrier that
   is decided has a neighbour on.
 
-A subcarrier that is off still draws its symbols, so every mix of one seed sends the same symbols, and it is left out
-of the decisions and of the alignment check. That check failed, as it must, on ``alternate`` seed 1 with the sent
-symbols moved by one symbol either way (1,868 of 2,048 decisions wrong unshifted). The runs of m1 are unchanged: ``weak10`` seed 7 at 512 rounds gave the
-same wrong decision as in m1 (subcarrier 14, rounds 96 to 127, no clip). The run was::
+A subcarrier that is off still draws its symbols, so every mix of one seed sends the same symbols, and it is left out of
+the decisions and of the alignment check. That check failed, as it must, on ``alternate`` seed 1 with the sent symbols
+moved by one symbol either way (1,868 of 2,048 decisions wrong against the moved symbols). The runs of m1 are unchanged:
+``weak10`` seed 7 at 512 rounds gave the same wrong decision as in m1 (subcarrier 14, rounds 96 to 127, no clip). The
+run was::
 
     python3 model/input_limit.py strong3 alternate --seeds 1-1000 --rounds 512 --jobs 14
 
