@@ -456,14 +456,15 @@ its own time constant, a few hundred bursts at the reset step. Until then ``rpt_
 The threshold alone spans -12 dB to +6 dB (128 to 1020), and the taps can scale the signal by up to 4. The phase
 detector works within a quarter turn of the correct phase, and the loop locks with the quarter-turn ambiguity of 16QAM.
 
-At the reset configuration a subcarrier at -6 dB is not free of wrong decisions, even on a clean input within the
-filter bank's input limit (Polyphase filter bank, Neighbouring subcarriers), and with or without neighbours. Judged
-by the benches' rule (verification plan, Decisions), about one in a million of its decisions is wrong in its bursts
-64 to 191 after reset (43 of 43.0 million in run m2, and about three in a million on subcarrier 6 alone), about
-one in four million in bursts 192 to 223 (3 of 10.8 million), and none of 96.8 million from burst 224 on, which bounds that rate but does not prove it zero. Each
-subcarrier has one burst a round, so these are also the band's rounds. Bursts before 64, while a subcarrier may still
-be locking, were not judged. The subcarriers at +3 dB of the same runs made no wrong decision (0 of 21.5 million). The
-requirements set no decision error rate, and the lane's output is soft values for the FEC.
+At the reset configuration a subcarrier at -6 dB is not free of wrong decisions, even on a clean input within the filter
+bank's input limit (Polyphase filter bank, Neighbouring subcarriers), and with or without neighbours. Judged by the
+benches' rule (verification plan, Decisions), about one in a million of its decisions is wrong in its bursts 64 to 191
+after reset (43 of 43.0 million in run m2, and about three in a million on subcarrier 6 alone), about one in four
+million in bursts 192 to 223 (3 of 10.8 million), and none of 96.8 million from burst 224 on, which bounds that rate but
+does not prove it zero. Each subcarrier has one burst a round, so these are also the band's rounds. Bursts before 64,
+while a subcarrier may still be locking, were not judged. The subcarriers at +3 dB of the same runs made no wrong
+decision (0 of 21.5 million). The requirements set no decision error rate, and the lane's output is soft values for the
+FEC.
 
 Size and timing
 ---------------
