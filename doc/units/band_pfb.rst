@@ -163,8 +163,9 @@ filter bank does. Stronger subcarriers need larger clips, so the limit is set by
 Sixteen subcarriers at 0 dB put the input 11.1 dB below full scale, outside this limit, so a band whose subcarriers
 all share one level must keep it at -1.9 dB or below.
 
-Within the limit no wrong decision lay at a clip, and a subcarrier at -6 dB keeps only the rare wrong decisions that
-the equalizer lane gives for its level at the reset configuration (Operating range), with or without neighbours.
+Within the limit no wrong decision of the reference model's runs m1 and m2 lay at a clip, and a subcarrier at -6 dB
+keeps only the rare wrong decisions that the equalizer lane gives for its level at the reset configuration (Operating
+range), with or without neighbours.
 
 The script ``model/scrx_model/pfb_design.py`` designs the filter, prints these figures and the worst magnitudes below,
 and writes the package ``band_pfb_coefficients_pkg``. The package holds the taps as a table indexed by multiplier and
